@@ -1,0 +1,293 @@
+Interface of rubicon_rot
+========================
+
+Rubicon-ROT has three interfaces: the pixel input and output streams on ``clk``, the register ring on ``ring_clk``, and the scan ports. Everything below is given for ``POINTS`` = 64, the size that is built. Where a figure follows from ``POINTS`` the rule is given once in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Compute clock, 1.0625 GHz (941 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset of the ``clk`` domain, active low, asynchronous to ``clk``
+   * - ``s_axis_tdata``
+     - in
+     - 16
+     - Input pixel in bits 11:0; bits 15:12 are ignored
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - Input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - Input beat accepted when high together with ``s_axis_tvalid``
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - Last pixel of a column; not used for framing
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - First pixel of a tile
+   * - ``m_axis_tdata``
+     - out
+     - 16
+     - Output pixel in bits 11:0; bits 15:12 are zero
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - Output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - Output beat taken
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - Last pixel of an output row
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - First pixel of an output tile
+   * - ``ring_clk``
+     - in
+     - 1
+     - Register ring clock, 250 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Reset of the ring domain, active low, asynchronous to ``ring_clk``
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - Ring word valid, from the channel to the west
+   * - ``ring_in_data``
+     - in
+     - 32
+     - Ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - Ring word valid, to the channel to the east
+   * - ``ring_out_data``
+     - out
+     - 32
+     - Ring word
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; holds every clock gate open and every SRAM disabled
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs
+
+Every output is driven from a flip-flop. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the ``clk`` domain is in reset, and ``ring_out_valid`` is low while the ring domain is in reset. In functional mode ``scan_en`` must be low.
+
+Pixel input
+-----------
+
+A tile is 64 x 64 pixels sent column by column: beat ``i`` of a tile carries the pixel of row ``i mod 64`` and column ``i / 64``. The first beat of a tile has ``s_axis_tuser`` high. ``s_axis_tlast`` is expected on the last beat of each column, but the block does not read it, so a misplaced or missing TLAST changes nothing.
+
+``s_axis_tready`` is registered. It is high while an input buffer is free to receive a tile, whether the unit is filling it or discarding beats while it waits for TUSER, and low otherwise. A transfer takes place in a cycle in which both ``s_axis_tvalid`` and ``s_axis_tready`` are high.
+
+The input unit frames tiles by TUSER alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Situation
+     - Outcome
+   * - Waiting for a tile, beat without TUSER
+     - The beat is accepted and discarded
+   * - Waiting for a tile, beat with TUSER
+     - The beat is pixel 0 of a new tile in the free buffer
+   * - Inside a tile, beat with TUSER
+     - The partial tile is dropped and the beat starts a new tile in the same buffer
+   * - After beat 4,095 of a tile
+     - The tile is complete and is handed to the engine; the unit waits for the next TUSER
+   * - After a ``clk`` reset
+     - The unit waits for a TUSER; beats before it are discarded
+
+While no buffer is free the unit does not accept beats, TUSER or not, so output back-pressure reaches the input as ``s_axis_tready`` low.
+
+Pixel output
+------------
+
+A result tile is 56 x 56 pixels sent row by row: output row ``y`` and column ``x`` (0 to 55) are the rotated tile's row ``y + margin`` and column ``x + margin``, where ``margin`` is the value in force for that tile. ``m_axis_tuser`` marks the first beat of each tile and ``m_axis_tlast`` the last beat of each row. ``m_axis_tvalid`` stays high until the beat is taken, and the data do not change while it waits. Tiles leave in the order in which their TUSER beats were accepted.
+
+Register ring
+-------------
+
+The ring passes 32-bit words from ``ring_in_*`` to ``ring_out_*`` on ``ring_clk``. Each channel registers an incoming word and presents it, changed or not, on ``ring_out_*`` exactly two ``ring_clk`` cycles later. Words are forwarded while the ``clk`` domain is in reset.
+
+.. list-table:: Ring word
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:27
+     - ``hops``
+     - Channels still to pass before the addressed one
+   * - 26
+     - ``write``
+     - 1 for a write, 0 for a read
+   * - 25
+     - ``done``
+     - Set by the channel that executed the word
+   * - 24
+     - ``refused``
+     - Set with ``done`` when a commit was refused
+   * - 23:16
+     - ``address``
+     - Register address
+   * - 15:0
+     - ``data``
+     - Write data, or read data on return
+
+A channel that receives a valid word with ``done`` clear and ``hops`` zero executes it, sets ``done`` and forwards it. A read returns the register value in ``data``; a write leaves ``data`` as it was. A valid word with ``done`` clear and ``hops`` non-zero is forwarded with ``hops`` less one. A word with ``done`` set is forwarded unchanged. A word that arrives while ``ring_in_valid`` is low is ignored, and a channel in ring reset neither executes nor forwards words.
+
+Registers
+---------
+
+All writes go to the shadow set. The commit register copies the shadow set into the commit set, from which the ``clk`` domain takes the active set at the start of a tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``COEF1``
+     - RW
+     - 0
+     - Shear coefficient of pass 1, signed, 14 fraction bits
+   * - 0x01
+     - ``COEF2``
+     - RW
+     - 0
+     - Shear coefficient of pass 2
+   * - 0x02
+     - ``COEF3``
+     - RW
+     - 0
+     - Shear coefficient of pass 3
+   * - 0x03
+     - ``TRANS1``
+     - RW
+     - 0
+     - Translation of pass 1 in pixels, signed, 8 fraction bits
+   * - 0x04
+     - ``TRANS2``
+     - RW
+     - 0
+     - Translation of pass 2
+   * - 0x05
+     - ``TRANS3``
+     - RW
+     - 0
+     - Translation of pass 3
+   * - 0x06
+     - ``MARGIN``
+     - RW
+     - 4
+     - First kept row and column of the 64 x 64 result, 0 to 8 in bits 3:0; a larger value is stored as 8
+   * - 0x07
+     - ``COMMIT``
+     - W
+     - 0
+     - A write of any value starts a commit; reads return 0
+   * - 0x08
+     - ``STATUS``
+     - R
+     - see below
+     - Bit 0: commit pending. Bit 1: ``clk`` domain reset since the last completed commit. Bit 2: the last commit was refused. Other bits read 0
+
+Reads of other addresses return 0 and writes to them are ignored; the word is still marked done.
+
+A pass shears each line by ``s = coef * (line - 31.5) + trans`` pixels, where ``line`` is the row index in passes 1 and 3 and the column index in pass 2. A positive shift moves the content toward higher indices along the line. To rotate by an angle ``a`` about the tile centre, write ``COEF1 = COEF3 = -tan(a/2)`` and ``COEF2 = sin(a)``.
+
+Commit handshake
+~~~~~~~~~~~~~~~~
+
+A write to ``COMMIT`` copies the shadow set into the commit set in the same ``ring_clk`` cycle and raises the request. The request crosses to ``clk`` through a two-stage synchronizer. When the input unit accepts a TUSER beat while the synchronized request is high and the acknowledge is low, the ``clk`` domain copies the commit set into the active set and raises the acknowledge. The acknowledge crosses back through a two-stage synchronizer, the ring side drops the request, the ``clk`` side drops the acknowledge when it sees the request low, and the commit is complete when the ring side sees the acknowledge low.
+
+The commit set has no reset and changes only in a commit. A commit is refused while the request or the synchronized acknowledge is high: the word returns with ``refused`` set, ``STATUS`` bit 2 is set, and the commit set and shadow set are unchanged. An accepted commit clears ``STATUS`` bit 2. ``STATUS`` bit 0 is high while the request or the synchronized acknowledge is high. Shadow writes are accepted at any time, including while a commit is pending.
+
+Parameters of a tile
+~~~~~~~~~~~~~~~~~~~~
+
+The parameters of a tile are the active set in force in the cycle after its TUSER beat is accepted, including a commit taken at that beat. They are stored with the tile's input buffer and used for all three passes and the trim of that tile, so a commit never changes a tile that was accepted before it. While the input is idle a commit stays pending.
+
+Resets
+------
+
+Each reset is synchronized into its own domain by two flip-flops and then acts synchronously. Control, valid, handshake, address, counter and ring flip-flops are reset. Delay lines, arithmetic pipelines and data registers are not, because valid bits qualify their contents. Every clock gate is open while its domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles, with ``clk`` running
+     - Input unit, controller, engine valid bits and output unit return to idle; tiles in the block are lost. The active set returns to its reset values and ``STATUS`` bit 1 is set. The acknowledge drops. The ring keeps forwarding and keeps its shadow set, commit set and request, so a pending commit is taken at the first tile after the reset.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles, with ``ring_clk`` and ``clk`` running
+     - The ring node empties, ``ring_out_valid`` goes low, the shadow set returns to its reset values and the request and ``STATUS`` bit 2 drop. The commit set keeps its value, so a copy that the ``clk`` side is making at that moment takes consistent data. Commits stay refused until the synchronized acknowledge is low. The ``clk`` domain carries on with its active set.
+   * - both
+     - the longer of the two
+     - The whole block returns to its reset state. ``STATUS`` reads 0x0002 afterwards.
+
+The minimum lengths cover the reset synchronizer, the clock gates that must open, and for ``ring_rst_n`` the return of the acknowledge through its synchronizer. The first transfer that a port accepts after its reset ends is valid.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Pass 3 write and output read on one input buffer in one cycle
+     - The write goes ahead; the output read waits for the next cycle
+   * - Commit while a commit is pending
+     - Refused, as described above
+   * - Shadow write while a commit is pending
+     - Accepted; the commit set is not affected
+   * - TUSER beat while a commit request is crossing
+     - The commit is taken only if its synchronized request is already high in that cycle; otherwise it waits for the next tile
+   * - Ring word at a channel whose ``clk`` domain is in reset
+     - Executed and forwarded as usual
+
+Scan
+----
+
+The scan ports are present from the first netlist, with ``scan_out`` driven low until the chains are stitched after placement. There are 16 chains, 15 on ``clk`` and one on ``ring_clk``. Scan flip-flops have only an inverted output, so a chain may invert its data. ``scan_en`` high holds every clock gate open and every SRAM disabled.

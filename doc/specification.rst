@@ -1,0 +1,161 @@
+Rubicon-ROT specification
+=========================
+
+Rubicon-ROT is one channel of the image registration stage of a reticle-inspection chip. It rotates and translates tiles of 64 x 64 12-bit pixels by three one-dimensional shears, each done in the frequency domain, and returns trimmed 56 x 56 tiles. Twenty-four copies stand in a row on the chip, each between the image aligner to the north and the defect comparator to the south, joined by a register ring that runs from west to east. The block is hardened flat in ASAP7 at 1.0625 GHz. Ports, registers and resets are in :doc:`interface`.
+
+Sizes
+-----
+
+The parameter ``POINTS`` in ``rot_pkg`` sets the transform length and tile side. It is 64 in the built design, and 32 is also supported. Every other size follows from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Rule
+     - At 64
+   * - Tile side ``N``
+     - ``POINTS``
+     - 64
+   * - Output tile side
+     - ``7 N / 8``
+     - 56
+   * - Largest margin
+     - ``N / 8``
+     - 8
+   * - Reset margin
+     - ``N / 16``
+     - 4
+   * - Words per line
+     - ``N / 8``
+     - 8
+   * - Words per buffer
+     - ``N * N / 8``
+     - 512
+   * - SRAM select
+     - top bit of the line index
+     - bit 5
+   * - Tile centre
+     - ``(N - 1) / 2``
+     - 31.5
+   * - Phase step per bin and pixel
+     - ``1024 / N``
+     - 16
+   * - Tile period
+     - ``3 N^2 - 14 + 2 L``
+     - 12,274 + 2 L
+
+Data flow
+---------
+
+Four tile buffers hold whole tiles. Each is two 256 x 128 SRAMs with eight 16-bit samples to a word. A word holds eight consecutive samples of one line, in the direction in which the line was written, at word address ``line * (N / 8) + group``. The top bit of the line index selects the SRAM, and the remaining bits with the group form the SRAM address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Buffer
+     - Contents
+     - Written by
+     - Read by
+   * - ``IN_A``, ``IN_B``
+     - input tile, then the pass 3 result of the same tile
+     - input unit (column words), pass 3 (row words)
+     - pass 1, output unit (row words)
+   * - ``INT_1``
+     - pass 1 result
+     - pass 1 (row words)
+     - pass 2
+   * - ``INT_2``
+     - pass 2 result
+     - pass 2 (column words)
+     - pass 3
+
+A pass processes lines 0 to ``N - 1`` in order. For line ``l`` it reads words ``n * (N / 8) + l / 8`` for ``n`` from 0 to ``N - 1``, one a cycle, and takes lane ``l mod 8`` of each. That read crosses the words of its source and makes one corner turn. Result sample ``n`` of line ``l`` goes to lane ``n mod 8`` of word ``l * (N / 8) + n / 8`` of the destination, which is written once its eight samples are present. Pass 1 reads the column words of the input buffer and so processes rows; pass 2 processes columns and pass 3 rows again.
+
+The engine takes one line at a time, one sample a cycle, and never stalls inside a tile. Lines of one pass follow each other without a gap. Because the SRAMs have one port, a pass starts in the cycle after the last word of the previous pass was written. With a line latency of ``L`` cycles, from a line's first buffer read to its first result word written, a pass lasts ``N^2 - 7 + L`` cycles. Pass 1 of the next tile shares no buffer with pass 3 and starts after the last read of pass 3, if its input buffer is full. The tile period is therefore ``3 N^2 - 14 + 2 L``, which must stay at or below 12,900 cycles, so ``L`` may be at most 176.
+
+An input buffer is free, then filled by the input unit, read by pass 1, idle during pass 2, and written by pass 3 while the output unit reads its completed rows. A pass 3 write has priority over an output read in the same cycle. The buffer is free again when the output unit has read its last row. The input unit fills only a free buffer, so output back-pressure reaches the input.
+
+Each line carries its own command through the engine: pass, line index, destination buffer, the last-line flag, and the coefficient and translation of its pass. The command is fixed at the line's first read, so the parameters of one tile never mix with those of the next, even while the last lines of one tile and the first of the next are in the engine together.
+
+Arithmetic
+----------
+
+This section defines the result bit for bit. The reference model and the RTL follow it step by step.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rne(v, k)`` divides the integer ``v`` by ``2^k`` and rounds to the nearest integer, ties to the even one. ``sat16(v)`` limits ``v`` to -32,768 to 32,767. Every narrowing in the engine is ``rne``; the places that saturate are listed below.
+
+Samples
+~~~~~~~
+
+Samples are 16-bit two's complement. A pixel ``p`` enters pass 1 as the sample ``4 p``. Each pass stores the real part of its result, a 16-bit sample. The output pixel is ``min(max(rne(x, 2), 0), 4095)`` of the pass 3 sample ``x``. The factor of 4 leaves one bit of headroom above full scale for the ringing of sharp edges.
+
+Sine table
+~~~~~~~~~~
+
+Phases are 10-bit, in units of ``2 pi / 1024``. The table ``T[i] = round(16384 * sin(2 pi i / 1024))`` for ``i`` from 0 to 256 holds 14 fraction bits, with ``T[256] = 16384`` exactly. For a phase ``f`` with quadrant ``q = f / 256`` and remainder ``r = f mod 256``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - ``SIN(f)``
+   * - 0
+     - ``T[r]``
+   * - 1
+     - ``T[256 - r]``
+   * - 2
+     - ``-T[r]``
+   * - 3
+     - ``-T[256 - r]``
+
+``COS(f) = SIN((f + 256) mod 1024)``. No entry lies near a rounding tie, so the table is the same from any exact sine.
+
+Complex multiply
+~~~~~~~~~~~~~~~~
+
+A sample ``a + jb`` times the unit phase ``f`` gives
+
+``re = sat16(rne(a * COS(f) - b * SIN(f), 14))``, ``im = sat16(rne(a * SIN(f) + b * COS(f), 14))``.
+
+The twiddle ``W_L^e = exp(-2 pi j e / L)`` is the phase ``f = -(1024 / L) e mod 1024``; its conjugate is ``+(1024 / L) e mod 1024``.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The forward transform is a radix-2\ :sup:`2` decimation in frequency on the array ``x[0..N-1]`` of one line, with zero imaginary parts at the start. Stages are numbered ``s = 1`` to ``m = log2 N``, and stage ``s`` pairs index ``i`` with ``i + h``, ``h = N / 2^s``, in every block of ``2h``. Stages form pairs (1, 2), (3, 4) and so on; for odd ``m`` the last stage stands alone. For a pair that starts at stage ``s``, the block length is ``B = N / 2^(s-1)`` and ``q = i mod B`` is the offset inside the block.
+
+- Odd stage ``s`` (first of a pair, or the lone last stage): ``x[i], x[i+h] <- rne(x[i] + x[i+h], 1), rne(x[i] - x[i+h], 1)``.
+- Even stage ``s + 1``: the same, except that where the lower element's offset ``q`` lies in ``[3B/4, B)`` it is first multiplied by ``-j`` inside the sum, which is exact: with ``a = x[i]`` and ``c = x[i+h]``, the outputs are ``rne(a_re + c_im, 1) + j rne(a_im - c_re, 1)`` and ``rne(a_re - c_im, 1) + j rne(a_im + c_re, 1)``.
+- After the pair, if ``B >= 8``, every element is multiplied by ``W_B^e`` with ``e = (q mod B/4) * (b1 + 2 b2)``, where ``b1`` is bit ``B/2`` of ``q`` and ``b2`` bit ``B/4``.
+
+For ``N`` = 64 that gives six butterfly stages with multipliers after stages 2 (``B`` = 64) and 4 (``B`` = 16). The sums never overflow 16 bits after halving. The result at array index ``p`` is bin ``k = bitrev(p)``, and the array is streamed out in the order of ``p``.
+
+Phase ramp
+~~~~~~~~~~
+
+For line ``l`` of a pass with coefficient ``c`` (signed, 14 fraction bits) and translation ``t`` (signed pixels, 8 fraction bits), the shift is
+
+``s = (rne(c * (2 l - (N - 1)), 7) + t) mod (256 N)``
+
+in pixels with 8 fraction bits. The modulus changes no phase. The bin at index ``p`` has the signed frequency index ``kk``, which is ``bitrev(p)`` read as an ``m``-bit two's-complement number (-N/2 to N/2 - 1). Its phase is
+
+``f = rne(-kk * s, m - 2) mod 1024``,
+
+which is ``-(1024 / N) * kk * s / 256`` rounded. The bin is multiplied by the unit phase ``f`` as above. The Nyquist bin (``kk = -N/2``) then has its imaginary part set to zero. The DC bin has ``f = 0`` and passes unchanged.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The inverse is the transpose of the forward graph with conjugate twiddles: decimation in time, array index ``p`` in, natural order out, no scaling, and ``sat16`` on every butterfly output. It runs the pairs in reverse order; for odd ``m`` the lone stage comes first. For a pair of block length ``B`` it does:
+
+- If ``B >= 8``: multiply every element by the conjugate twiddle, phase ``+(1024 / B) e mod 1024``, with ``e`` as in the forward pair.
+- Stage with ``h = B/4``: ``x[i], x[i+h] <- sat16(x[i] + x[i+h]), sat16(x[i] - x[i+h])``.
+- Stage with ``h = B/2``: the same, except that where the lower element's offset lies in ``[3B/4, B)`` it is first multiplied by ``+j`` inside the sum: the outputs are ``sat16(a_re - c_im) + j sat16(a_im + c_re)`` and ``sat16(a_re + c_im) + j sat16(a_im - c_re)``.
+
+The lone stage (``h`` = 1) is a plain saturating butterfly. The pass result for sample ``n`` of the line is the real part of ``x[n]``.
