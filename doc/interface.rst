@@ -215,7 +215,7 @@ All writes go to the shadow set. The commit register copies the shadow set into 
      - ``MARGIN``
      - RW
      - 4
-     - First kept row and column of the 64 x 64 result, 0 to 8 in bits 3:0; a larger value is stored as 8
+     - First kept row and column of the 64 x 64 result, 0 to 8. A written value above 8, comparing all 16 bits, is stored as 8
    * - 0x07
      - ``COMMIT``
      - W

@@ -131,8 +131,8 @@ Forward transform
 The forward transform is a radix-2\ :sup:`2` decimation in frequency on the array ``x[0..N-1]`` of one line, with zero imaginary parts at the start. Stages are numbered ``s = 1`` to ``m = log2 N``, and stage ``s`` pairs index ``i`` with ``i + h``, ``h = N / 2^s``, in every block of ``2h``. Stages form pairs (1, 2), (3, 4) and so on; for odd ``m`` the last stage stands alone. For a pair that starts at stage ``s``, the block length is ``B = N / 2^(s-1)`` and ``q = i mod B`` is the offset inside the block.
 
 - Odd stage ``s`` (first of a pair, or the lone last stage): ``x[i], x[i+h] <- rne(x[i] + x[i+h], 1), rne(x[i] - x[i+h], 1)``.
-- Even stage ``s + 1``: the same, except that where the lower element's offset ``q`` lies in ``[3B/4, B)`` it is first multiplied by ``-j`` inside the sum, which is exact: with ``a = x[i]`` and ``c = x[i+h]``, the outputs are ``rne(a_re + c_im, 1) + j rne(a_im - c_re, 1)`` and ``rne(a_re - c_im, 1) + j rne(a_im + c_re, 1)``.
-- After the pair, if ``B >= 8``, every element is multiplied by ``W_B^e`` with ``e = (q mod B/4) * (b1 + 2 b2)``, where ``b1`` is bit ``B/2`` of ``q`` and ``b2`` bit ``B/4``.
+- Even stage ``s + 1``: the same, except that where the lower element's offset ``(i + h) mod B`` lies in ``[3B/4, B)`` it is first multiplied by ``-j`` inside the sum, which is exact: with ``a = x[i]`` and ``c = x[i+h]``, the outputs are ``rne(a_re + c_im, 1) + j rne(a_im - c_re, 1)`` and ``rne(a_re - c_im, 1) + j rne(a_im + c_re, 1)``.
+- After the pair, if ``B >= 8``, every element is multiplied by ``W_B^e`` as in Complex multiply, with ``e = (q mod B/4) * (b1 + 2 b2)``, where ``b1`` is 1 when ``q AND B/2`` is non-zero and ``b2`` is 1 when ``q AND B/4`` is non-zero.
 
 For ``N`` = 64 that gives six butterfly stages with multipliers after stages 2 (``B`` = 64) and 4 (``B`` = 16). The sums never overflow 16 bits after halving. The result at array index ``p`` is bin ``k = bitrev(p)``, and the array is streamed out in the order of ``p``.
 
@@ -156,6 +156,6 @@ The inverse is the transpose of the forward graph with conjugate twiddles: decim
 
 - If ``B >= 8``: multiply every element by the conjugate twiddle, phase ``+(1024 / B) e mod 1024``, with ``e`` as in the forward pair.
 - Stage with ``h = B/4``: ``x[i], x[i+h] <- sat16(x[i] + x[i+h]), sat16(x[i] - x[i+h])``.
-- Stage with ``h = B/2``: the same, except that where the lower element's offset lies in ``[3B/4, B)`` it is first multiplied by ``+j`` inside the sum: the outputs are ``sat16(a_re - c_im) + j sat16(a_im + c_re)`` and ``sat16(a_re + c_im) + j sat16(a_im - c_re)``.
+- Stage with ``h = B/2``: the same, except that where the lower element's offset ``(i + h) mod B`` lies in ``[3B/4, B)`` it is first multiplied by ``+j`` inside the sum: the outputs are ``sat16(a_re - c_im) + j sat16(a_im + c_re)`` and ``sat16(a_re + c_im) + j sat16(a_im - c_re)``.
 
 The lone stage (``h`` = 1) is a plain saturating butterfly. The pass result for sample ``n`` of the line is the real part of ``x[n]``.
