@@ -130,11 +130,11 @@ Forward transform
 
 The forward transform is a radix-2\ :sup:`2` decimation in frequency on the array ``x[0..N-1]`` of one line, with zero imaginary parts at the start. Stages are numbered ``s = 1`` to ``m = log2 N``, and stage ``s`` pairs index ``i`` with ``i + h``, ``h = N / 2^s``, in every block of ``2h``. Stages form pairs (1, 2), (3, 4) and so on; for odd ``m`` the last stage stands alone. For a pair that starts at stage ``s``, the block length is ``B = N / 2^(s-1)`` and ``q = i mod B`` is the offset inside the block.
 
-- Odd stage ``s`` (first of a pair, or the lone last stage): ``x[i], x[i+h] <- rne(x[i] + x[i+h], 1), rne(x[i] - x[i+h], 1)``.
-- Even stage ``s + 1``: the same, except that where the lower element's offset ``(i + h) mod B`` lies in ``[3B/4, B)`` it is first multiplied by ``-j`` inside the sum, which is exact: with ``a = x[i]`` and ``c = x[i+h]``, the outputs are ``rne(a_re + c_im, 1) + j rne(a_im - c_re, 1)`` and ``rne(a_re - c_im, 1) + j rne(a_im + c_re, 1)``.
+- Odd stage ``s`` (first of a pair, or the lone last stage): ``x[i], x[i+h] <- sat16(rne(x[i] + x[i+h], 1)), sat16(rne(x[i] - x[i+h], 1))``.
+- Even stage ``s + 1``: the same, except that where the lower element's offset ``(i + h) mod B`` lies in ``[3B/4, B)`` it is first multiplied by ``-j`` inside the sum, which is exact: with ``a = x[i]`` and ``c = x[i+h]``, the outputs are ``sat16(rne(a_re + c_im, 1)) + j sat16(rne(a_im - c_re, 1))`` and ``sat16(rne(a_re - c_im, 1)) + j sat16(rne(a_im + c_re, 1))``.
 - After the pair, if ``B >= 8``, every element is multiplied by ``W_B^e`` as in Complex multiply, with ``e = (q mod B/4) * (b1 + 2 b2)``, where ``b1`` is 1 when ``q AND B/2`` is non-zero and ``b2`` is 1 when ``q AND B/4`` is non-zero.
 
-For ``N`` = 64 that gives six butterfly stages with multipliers after stages 2 (``B`` = 64) and 4 (``B`` = 16). The sums never overflow 16 bits after halving. The result at array index ``p`` is bin ``k = bitrev(p)``, and the array is streamed out in the order of ``p``.
+For ``N`` = 64 that gives six butterfly stages with multipliers after stages 2 (``B`` = 64) and 4 (``B`` = 16). A halved sum can overflow only as ``rne(65535, 1) = 32768``, which saturates to 32,767. The result at array index ``p`` is bin ``k = bitrev(p)``, and the array is streamed out in the order of ``p``.
 
 Phase ramp
 ~~~~~~~~~~

@@ -119,8 +119,8 @@ def halving_stage(values, half):
     for start in range(0, len(values), 2 * half):
         for i in range(start, start + half):
             (a_re, a_im), (c_re, c_im) = values[i], values[i + half]
-            values[i] = (rne(a_re + c_re, 1), rne(a_im + c_im, 1))
-            values[i + half] = (rne(a_re - c_re, 1), rne(a_im - c_im, 1))
+            values[i] = (sat16(rne(a_re + c_re, 1)), sat16(rne(a_im + c_im, 1)))
+            values[i + half] = (sat16(rne(a_re - c_re, 1)), sat16(rne(a_im - c_im, 1)))
 
 
 def halving_stage_minus_j(values, half, block):
@@ -128,11 +128,11 @@ def halving_stage_minus_j(values, half, block):
         for i in range(start, start + half):
             (a_re, a_im), (c_re, c_im) = values[i], values[i + half]
             if (i + half) % block >= 3 * block // 4:
-                values[i] = (rne(a_re + c_im, 1), rne(a_im - c_re, 1))
-                values[i + half] = (rne(a_re - c_im, 1), rne(a_im + c_re, 1))
+                values[i] = (sat16(rne(a_re + c_im, 1)), sat16(rne(a_im - c_re, 1)))
+                values[i + half] = (sat16(rne(a_re - c_im, 1)), sat16(rne(a_im + c_re, 1)))
             else:
-                values[i] = (rne(a_re + c_re, 1), rne(a_im + c_im, 1))
-                values[i + half] = (rne(a_re - c_re, 1), rne(a_im - c_im, 1))
+                values[i] = (sat16(rne(a_re + c_re, 1)), sat16(rne(a_im + c_im, 1)))
+                values[i + half] = (sat16(rne(a_re - c_re, 1)), sat16(rne(a_im - c_im, 1)))
 
 
 def forward(line):

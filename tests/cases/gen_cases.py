@@ -134,6 +134,7 @@ def line_cases(points):
     cases += [
         ([0] * half + [16380] * half, 0, HALF_PIXEL, 0),
         ([-32768] * half + [32767] * half, 0, 0x0040, 11),
+        ([32767] * half + [-32768] * half, 0, 0x0040, 12),
         (ramp, 0x0800, 0x0100, 30 % points),
         ([16380 * (n % 2) for n in range(points)], 0, HALF_PIXEL, 2),
     ]
