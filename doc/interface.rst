@@ -165,12 +165,12 @@ The ring passes 32-bit words from ``ring_in_*`` to ``ring_out_*`` on ``ring_clk`
      - ``data``
      - Write data, or read data on return
 
-A channel that receives a valid word with ``done`` clear and ``hops`` zero executes it, sets ``done`` and forwards it. A read returns the register value in ``data``; a write leaves ``data`` as it was. A valid word with ``done`` clear and ``hops`` non-zero is forwarded with ``hops`` less one. A word with ``done`` set is forwarded unchanged. A word that arrives while ``ring_in_valid`` is low is ignored, and a channel in ring reset neither executes nor forwards words.
+A channel that receives a valid word with ``done`` clear and ``hops`` zero executes it, sets ``done`` and forwards it. It sets ``refused`` for a refused commit and clears it otherwise. A read returns the register value in ``data``; a write leaves ``data`` as it was. A valid word with ``done`` clear and ``hops`` non-zero is forwarded with ``hops`` less one. A word with ``done`` set is forwarded unchanged. A word that arrives while ``ring_in_valid`` is low is ignored, and a channel in ring reset neither executes nor forwards words. While ``ring_out_valid`` is low, ``ring_out_data`` holds the last word sent, or 0 after a ring reset.
 
 Registers
 ---------
 
-All writes go to the shadow set. The commit register copies the shadow set into the commit set, from which the ``clk`` domain takes the active set at the start of a tile.
+All writes go to the shadow set, and reads of ``COEF1`` to ``MARGIN`` return the shadow set. The commit register copies the shadow set into the commit set, from which the ``clk`` domain takes the active set at the start of a tile.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ All writes go to the shadow set. The commit register copies the shadow set into 
      - ``STATUS``
      - R
      - see below
-     - Bit 0: commit pending. Bit 1: ``clk`` domain reset since the last completed commit. Bit 2: the last commit was refused. Other bits read 0
+     - Bit 0: commit pending. Bit 1: ``clk`` domain reset since the ``clk`` domain last took a commit. Bit 2: the last commit was refused. Other bits read 0
 
 Reads of other addresses return 0 and writes to them are ignored; the word is still marked done.
 
