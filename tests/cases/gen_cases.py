@@ -148,8 +148,10 @@ def line_cases(points):
     ]
 
     # extreme commands
+    # the last two land the shear product exactly on a rounding tie
     for coef, trans, line in ((0x7FFF, 0x7FFF, 0), (0x8000, 0x8000, points - 1),
-                              (0x7FFF, 0x8000, points - 1), (0x8000, 0x7FFF, 0)):
+                              (0x7FFF, 0x8000, points - 1), (0x8000, 0x7FFF, 0),
+                              (0x0040, 0x0000, 10), (0xFF40, 0x0080, 3)):
         samples = [4 * rng.randint(0, model.PIXEL_MAX) for _ in range(points)]
         cases.append((samples, coef, trans, line))
 
