@@ -1,0 +1,104 @@
+FLOW_DIR ?= build/flow
+TOP ?= rubicon_rot
+THREADS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := rtl/rot_pkg.sv $(filter-out rtl/rot_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+RTL_INCLUDES := $(wildcard rtl/*.svh)
+
+SYNTH_DIR := $(FLOW_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_LOGS := $(FLOW_DIR)/logs
+SYNTH := TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) SDC=constraints/func.sdc RTL_FILES="$(RTL_FILES)"
+LAYPNR := FLOW_DIR=$(FLOW_DIR) TOP=$(TOP) NETLIST=$(NETLIST) laypnr -threads $(THREADS) -no_splash -exit
+
+# a stamp holds the tool version and the checksums of a step's inputs, and is rewritten only when they change
+define stamp
+	@mkdir -p $(dir $(1)) $(FLOW_LOGS)
+	@{ $(2) --version 2>&1 | head -1; sha256sum $(3); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan pdn place_global scan_stitch place_detail flow eqcheck placed_image flow_clean FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place_global: $(FLOW_DIR)/place_global.odb
+scan_stitch: $(FLOW_DIR)/scan_stitch.odb
+place_detail: $(FLOW_DIR)/place_detail.odb
+flow: place_detail
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,gatesyn,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl flow/settings.tcl)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(SYNTH) gatesyn tools/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
+	$(SYNTH) COUNT_UNITS=1 gatesyn tools/synth.tcl > $(FLOW_LOGS)/synth_units.log 2>&1 || { tail -30 $(FLOW_LOGS)/synth_units.log; exit 1; }
+	@grep -E "SDC-002|FLOW-04[0-2]" $(FLOW_LOGS)/synth.log || true
+	@cat $(SYNTH_DIR)/units.txt $(SYNTH_DIR)/flavors.txt
+	@grep -E "^worst|^total" $(SYNTH_DIR)/results.txt
+
+# layout stages, each from the database of the one before
+# a stage depends on its stamp alone, so it runs again only when the content of its inputs changes
+$(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$@,laypnr,$(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
+	$(LAYPNR) flow/floorplan.tcl > $(FLOW_LOGS)/floorplan.log 2>&1 || { tail -30 $(FLOW_LOGS)/floorplan.log; exit 1; }
+
+$(FLOW_DIR)/pdn.sha: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/floorplan.odb constraints/func.sdc flow/settings.tcl flow/pdn.tcl)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
+	$(LAYPNR) flow/pdn.tcl > $(FLOW_LOGS)/pdn.log 2>&1 || { tail -30 $(FLOW_LOGS)/pdn.log; exit 1; }
+
+$(FLOW_DIR)/place_global.sha: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/pdn.odb constraints/func.sdc flow/settings.tcl flow/place_global.tcl)
+
+$(FLOW_DIR)/place_global.odb: $(FLOW_DIR)/place_global.sha
+	$(LAYPNR) flow/place_global.tcl > $(FLOW_LOGS)/place_global.log 2>&1 || { tail -30 $(FLOW_LOGS)/place_global.log; exit 1; }
+
+$(FLOW_DIR)/scan_stitch.sha: $(FLOW_DIR)/place_global.odb FORCE
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/place_global.odb flow/settings.tcl flow/scan_stitch.tcl)
+
+$(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/scan_stitch.sha
+	$(LAYPNR) flow/scan_stitch.tcl > $(FLOW_LOGS)/scan_stitch.log 2>&1 || { tail -30 $(FLOW_LOGS)/scan_stitch.log; exit 1; }
+
+$(FLOW_DIR)/place_detail.sha: $(FLOW_DIR)/scan_stitch.odb FORCE
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/scan_stitch.odb constraints/func.sdc flow/settings.tcl flow/place_detail.tcl)
+
+$(FLOW_DIR)/place_detail.odb: $(FLOW_DIR)/place_detail.sha
+	$(LAYPNR) flow/place_detail.tcl > $(FLOW_LOGS)/place_detail.log 2>&1 || { tail -30 $(FLOW_LOGS)/place_detail.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/place_summary.rpt
+
+flow_clean:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha $(FLOW_DIR)/reports $(FLOW_LOGS)
+
+# equivalence of the placed netlist with the RTL
+# the checker refuses links and inputs in its own folder, so it runs in the real build folder with its inputs one level down
+EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
+EQ_LIBS = $(shell echo 'source flow/settings.tcl; puts "$$slow_libs $$macro_lib"' | tclsh)
+
+eqcheck: $(FLOW_DIR)/place_detail.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib
+	gatesyn ref --top $(TOP) -I rtl $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(FLOW_LOGS)/eqcheck_ref.log 2>&1 || { tail -20 $(FLOW_LOGS)/eqcheck_ref.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\s*\);/);/; s/\bscan_out\s*,\s*//; s/\boutput (\[15:0\] )?scan_out;/wire $$1scan_out;/' $(FLOW_DIR)/place_detail.v > $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	for lib in $(EQ_LIBS); do case $$lib in *.gz) gunzip -c $$lib > $(EQ_DIR)/in/lib/$$(basename $$lib .gz);; *) cp $$lib $(EQ_DIR)/in/lib/;; esac; done
+	{ cat tools/eqcheck.yaml; echo "liberty_files: [$$(cd $(EQ_DIR) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd,)]"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; exit $$status
+
+# cells are drawn only from about 1,400 pixels across, so the picture is taken there and then reduced to 16 colours
+placed_image: $(FLOW_DIR)/place_detail.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/place_detail.def IMAGE=$(FLOW_DIR)/placed.png \
+	  openroad -no_splash -exit flow/image.tcl > $(FLOW_LOGS)/image.log 2>&1
+	convert $(FLOW_DIR)/placed.png -colors 16 PNG8:doc/images/placed.png
+
+include scripts/check_floorplan.mk
