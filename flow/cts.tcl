@@ -1,0 +1,142 @@
+source flow/settings.tcl
+source flow/corners.tcl
+set flow_dir $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+read_corners {SS FF}
+read_db $flow_dir/place_detail.odb
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the platform's clock wire value is an average over M2 to M7, but the tree runs on M4 and up
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# the macros' 50 ps input hold is met by skew, so their clock pins are taken off the tree here and hung on an
+# earlier branch than their own registers once the tree is built
+set block [ord::get_db_block]
+set sram_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set buffer [lindex [split [$inst getName] .] 0]
+  dict lappend sram_pins $buffer [$inst findITerm clk]
+  [$inst findITerm clk] disconnect
+}
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 25
+set clock_cluster_size 24
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -apply_ndr half
+
+# a clock with few registers can be left without any tree, which would leave its registers on the port's own wire
+foreach clock {clk ring_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      error "$clock reaches [[$iterm getInst] getName] with no clock buffer between"
+    }
+  }
+}
+
+# SRAM clock branches
+# the two SRAMs of a buffer get a clock buffer of their own on the net two levels above the leaves that clock most of
+# the buffer's registers, which puts them about one tree level ahead of those registers with a sharp edge
+# only the ungated part of the tree is searched, since the capture registers sit behind a clock gate that must not
+# stop the SRAMs
+set sram_clock_buffer BUFx12_ASAP7_75t_R
+set sram_clock_levels 3
+
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} { return NULL }
+      return [[$inst findITerm A] getNet]
+    }
+  }
+  return NULL
+}
+
+set ungated [dict create]
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  dict set ungated [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+dict for {buffer pins} $sram_pins {
+  set votes [dict create]
+  foreach register [$block getInsts] {
+    if {![string match "$buffer.*" [$register getName]]} continue
+    if {![string match SDF* [[$register getMaster] getName]]} continue
+    set net [[$register findITerm CLK] getNet]
+    for {set level 0} {$level < $sram_clock_levels && $net ne "NULL"} {incr level} {
+      set net [parent_net $net]
+    }
+    if {$net ne "NULL" && [dict exists $ungated [$net getName]]} {
+      dict incr votes [$net getName]
+    }
+  }
+  if {[dict size $votes] == 0} {
+    error "no ungated clock branch found for the SRAMs of $buffer"
+  }
+  set branch [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+
+  set names {}
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    $pin connect [$block findNet $branch]
+    lappend names "[[$pin getInst] getName]/clk"
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set location [list [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $names] -location $location \
+    -buffer_name ${buffer}_sram_clkbuf -net_name ${buffer}_sram_clk
+  puts "$buffer: SRAM clocks on $branch, above [dict get $votes $branch] of its registers"
+}
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# repair against the tree
+set setup_margin 10
+set hold_margin 10
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.rpt
+report_clock_latency >> $report_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/cts_hold.rpt
+report_corner_slack $report_dir/cts_summary.rpt {SS FF}
+report_design_area >> $report_dir/cts_summary.rpt
+
+write_db $flow_dir/cts.odb
+write_def $flow_dir/cts.def
