@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Pixels entered as 8p leave no headroom. A half-pixel shift of a full-scale edge overshoots by about 14%, the inverse saturates its partial sums, and a bright row with a thin dark line comes out wrong far from the line (the model's accuracy run measures 648 levels at 16 or more columns from a thin line, and 1,310 at worst). The bit-exact bench cannot see it, because the model does the same.
+     - serious
+     - Pixels enter as 4p and leave as rne(x / 4), saturated. With 4p the largest error against a floating-point rotation is 33 levels, most of it from the 10-bit phase, as stated in :doc:`model`.
+     - Model accuracy run against a floating-point rotation (``make model-accuracy``); bench tiles with thin lines and full-scale steps in every run.
+   * - 2
+     - A ring reset during a commit: the ``clk`` side still sees the request for 2 to 3 edges, so a tile start in that window copies a shadow set that the reset is changing. A stale acknowledge can also end a new commit.
+     - serious
+     - A commit set without reset, changed only by a commit and held while the request or the synchronized acknowledge is high; copy only while the synchronized request is high; four-phase handshake; status bit after a ``clk`` reset alone.
+     - ``test=ring_reset`` (ring reset in each phase of the handshake, then a commit and a readback); ``test=clk_reset`` (commit pending across a ``clk`` reset).
+   * - 3
+     - Synchronous resets cannot reach flip-flops behind a closed clock gate: after a ring reset a margin of 6 still reads 6, and from a random start the idle engine's counters stay random.
+     - serious
+     - Every clock gate is open while its domain is in reset; the minimum reset lengths count the gated branches.
+     - ``test=both_resets`` from a random start; the four-state simulation after reset; register readback in ``test=ring_reset``.
+   * - 4
+     - The active set swaps at a tile start while pass 3's last lines are still in the engine, so the last rows would take the new tile's coefficients.
+     - serious
+     - Each line carries its own command, fixed at its first read.
+     - ``test=ring`` (commit between tiles sent back to back, margin 0, earlier tile checked).
+   * - 5
+     - Ring writes during a pending commit either break the held-stable rule or are dropped, and a second commit is ignored without a sign.
+     - serious
+     - Shadow writes always accepted; the commit set holds the crossing data; a refused commit sets the refused flag and a status bit; 5-bit hop count.
+     - ``test=ring`` (writes and a second commit while a commit is pending, input idle).
+   * - 6
+     - The plan's constants hold only for 64 points, though 32 is an accepted size.
+     - serious
+     - Every constant derives from ``POINTS`` in ``rot_pkg``.
+     - Synthesis and the bench at ``POINTS`` = 32 (``make bench32``), recorded in runs/.
+   * - 7
+     - A 256-entry quarter-wave table cannot give cos 0 = 1.0 where the quadrants meet, which zeroes the DC bin of every line. Model and RTL would agree.
+     - minor
+     - The folded index 256 gives exactly 16,384.
+     - Model test (flat tile at zero shift unchanged); flat tile in the bench vectors.
+   * - 8
+     - The latency table undercounts the longest pass: the write side to the farthest buffer needs one cycle more than budgeted.
+     - minor
+     - Write side budgeted at 11 cycles; a table for each pass from placed positions; transport registers about every 250 um.
+     - Line latency measurement for every pass (``make latency``), in the run record of the first placement.
+   * - 9
+     - A synchronous reset on every flip-flop costs about 8,600 cells and puts a gate in every butterfly feedback loop.
+     - minor
+     - Only control, valid, handshake, address, counter and ring flip-flops are reset.
+     - Cell count per unit at first synthesis; the four-state simulation after reset.
+   * - 10
+     - Rails in the 10 um buffer channels are cut at both ends by macros and reached only by M9 stacks, so a channel between M9 straps is unpowered.
+     - minor
+     - An M9 VDD and VSS pair inside every channel and at least one pair over each macro.
+     - CI fails on an unconnected supply; sign-off grid and IR checks.
+   * - 11
+     - A node in ring reset could send all-zero words, which the next node would execute as reads of address 0.
+     - minor
+     - ``ring_out_valid`` is low during ring reset; a node executes only valid words with done clear.
+     - ``test=ring_reset`` (ring reset while traffic passes).
+   * - 12
+     - A commit made while tile 2 waits complete in its input buffer is taken at tile 2's engine start, so tile 2 is rotated with the parameters meant for tile 3. No port shows an engine start.
+     - serious
+     - The commit is taken when the input unit accepts a TUSER beat, and the set in force then is stored with that tile's input buffer for all three passes and the trim.
+     - ``test=ring`` (tile 2 waiting, commit, tile 3).
+   * - 13
+     - After a ``clk`` reset in mid-tile the input unit has no rule for finding the next tile start, so a unit that counts beats joins parts of two tiles until the next reset.
+     - serious
+     - After reset the input unit discards beats until TUSER; a TUSER inside a tile restarts the fill of the same buffer.
+     - ``test=clk_reset`` (source continues in mid-tile); ``test=framing``.

@@ -1,0 +1,127 @@
+Verification
+============
+
+The sign-off run judges the testbench, the netlists and the layout. Three properties of Rubicon-ROT need simulations of their own, which it does not make: the engine line latency of every pass, the absence of unknown values on the outputs after reset, and the scan shift through the stitched chains. Each has a make rule that exits non-zero when its check fails or cannot run (missing input, crash, time-out), and each keeps its files under ``build/checks``. ``make checks`` runs all three, and ``make checks-faults`` runs each once more on a bad input, where it must fail for the planted reason. Runs use at most four threads.
+
+Line latency
+------------
+
+The specification, section Data flow, limits the engine line latency ``L`` to 176 cycles. ``L`` is counted from a line's first buffer read to the write of its first result word. The testbench in ``tests/latency`` runs the RTL in Verilator with the behavioural SRAM model and the kit's model of the clock-gate cell. After both resets it streams two tiles of random pixels back to back, with the output always ready and the registers at their reset values.
+
+The testbench watches the pins of both SRAMs of every tile buffer and records two cycles for each line of each pass:
+
+* the first read (``ce`` high, ``we`` low) on the source buffer, which is the read of word ``line / 8``,
+* the write of word ``line * 8`` on the destination buffer, which holds the line's first eight result samples.
+
+The source buffer gives the pass (``IN_A`` or ``IN_B`` for pass 1, ``INT_1`` for pass 2, ``INT_2`` for pass 3), and the lines of a pass start in order. Each of the 63 reads after a line start must be ``N / 8`` words further on, so a misread line is reported rather than measured. The input buffers are also written by the input unit and read by the output unit. Writes there count as pass 3 results only after the buffer's 64 pass 1 lines, and the output unit reads from the margin row (4 at reset) on, so it never reads a row 0 word. The run fails if any of the 384 lines was not seen, if any latency is over the limit, or if the tile period, measured between the first reads of pass 1 of the two tiles, is over 12,900 cycles. It prints ``FIGURE line_latency_max`` and ``FIGURE tile_period``.
+
+``make latency`` builds the testbench (about 30 seconds) and runs it (under a second). ``LATENCY_LIMIT`` and ``LATENCY_PERIOD_LIMIT`` change the limits.
+
+.. list-table:: Line latency on the RTL
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pass
+     - Tile
+     - Lines
+     - Minimum
+     - Maximum
+   * - 1
+     - 0, 1
+     - 64 each
+     - 169
+     - 169
+   * - 2
+     - 0, 1
+     - 64 each
+     - 169
+     - 169
+   * - 3
+     - 0, 1
+     - 64 each
+     - 169
+     - 169
+
+Every line of every pass has the same latency of 169 cycles, 7 below the limit. The measured tile period is 12,612 cycles, which equals ``3 N^2 - 14 + 2 L`` for ``L`` = 169. ``make latency-fault`` runs the check with the limit at 160, and it fails as it should, with ``latency 169 over 160`` on line 0 of pass 1.
+
+Four-state check
+----------------
+
+This check starts the block from unknown values, with no random initialization, applies both resets at their minimum lengths and then checks the outputs every cycle. It runs on the RTL and on the synthesized netlist (``build/flow/synth/rubicon_rot.v``) in the four-state simulator. The netlist runs with the kit's cell models and their timing blocks switched off, and with the behavioural SRAM model.
+
+Both resets are asserted from time zero. ``rst_n`` is released after 16 ``clk`` cycles and ``ring_rst_n`` after 8 ``ring_clk`` cycles. From its release on, every falling edge of the domain's clock checks these outputs for X or Z:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Clock
+     - Outputs
+   * - ``clk``
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, and ``m_axis_tdata`` while ``m_axis_tvalid`` is high
+   * - ``ring_clk``
+     - ``ring_out_valid``, and ``ring_out_data`` while ``ring_out_valid`` is high
+
+The traffic runs for 40,000 ``clk`` cycles after the reset. Input beats are offered in 90% of cycles, with TUSER every 4,096 beats, and the sink is ready in 80%. The ring first writes the registers of the 10 degree set and a commit, then sends random reads and writes of addresses 0 to 9, some of them for other channels. The run fails on any unknown value, and also when fewer than one whole output tile (3,136 beats) or no ring word left the block, because the data outputs would then not have been checked.
+
+``make xprop`` runs both (about 3 seconds on the RTL and 5 on the netlist). The kit has Verilog models of its RVT cells only, so the rule makes LVT and SLVT models from them by renaming, in ``build/checks/cells``. It notes when RTL files are newer than the netlist, and fails when there is no netlist.
+
+.. list-table:: Four-state check
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Design
+     - ``clk`` cycles
+     - Beats in, out
+     - Ring words out
+     - Unknown values
+   * - RTL
+     - 40,000
+     - 16,384, 7,375
+     - 2,695
+     - 0
+   * - Synthesized netlist
+     - 40,000
+     - 16,384, 7,375
+     - 2,695
+     - 0
+
+Both ran on the same RTL, with the netlist synthesized from it (36,259 cells). Four whole tiles went in and two and a third came out, and both designs gave the same counts. ``make xprop-fault`` removes the reset of the input unit's buffer select (``target`` in ``rot_in_pack``) in a copy of the RTL. The check then fails as soon as the synchronized reset ends, three cycles after ``rst_n`` is released (``s_axis_tready is x`` at 17.9 ns).
+
+Scan shift
+----------
+
+The chains are stitched after the first global placement, so this check runs on the netlist written after detailed placement (``build/flow/place_detail.v``), which must be newer than the stitched database. The number of flip-flops that the stitch reports for each chain is taken from its log. The simulation uses the kit's cell models with their timing blocks off, and the behavioural SRAM model, with ``scan_en`` high.
+
+Both clocks run at 100 MHz (10 ns), one at a time. Chains 0 to 14 are shifted with ``clk`` alone and chain 15 with ``ring_clk`` alone. For each clock, the chains of the other clock are loaded first. Then 1,024 zeros flush the chains of this clock, and a random pattern of 1,280 bits is shifted in, starting with a 1. For each chain the check takes:
+
+* the inversion, from the output level after the flush,
+* the length, from the cycle at which the leading 1 reaches ``scan_out``,
+* the pattern, which must come out bit for bit, inverted where the chain inverts.
+
+A chain fails if its output is unknown after the flush, if the pattern does not arrive within 1,024 cycles or comes out changed, if its length differs from the stitched count, or if its output moves while only the other clock runs. ``make scan-sim`` takes about 2 seconds.
+
+.. list-table:: Scan chains of the stitched netlist
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chains
+     - Clock
+     - Length
+     - Inverted
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 487
+     - yes
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk``
+     - 488
+     - no
+   * - 15
+     - ``ring_clk``
+     - 268
+     - no
+
+All 16 chains pass, with 7,581 flip-flops in all, and every length equals the stitched count. Every chain with an odd length inverts and no other does, so no inverter lies in any chain. ``make scan-fault`` ties low the scan input of the 2,500th scan flip-flop of the netlist, in a copy, and the check fails on chain 5, whose pattern never reaches ``scan_out``.
+
+The simulation has no delays. A zero-delay race between two flip-flops on different branches of the clock would drop or add a flip-flop in the simulated length, which the comparison with the stitched count would show. Hold timing of the chains is left to the sign-off timing in the shift mode.
