@@ -64,7 +64,7 @@
       "tests/cases/p64",
       "tests/cases/p32"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -74,6 +74,7 @@
       "+test=ring_reset",
       "+test=clk_reset",
       "+test=both_resets",
+      "+test=both_resets +seed=2",
       "+test=framing",
       "+test=extremes"
     ]
