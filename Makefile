@@ -30,7 +30,7 @@ vectors:
 
 # sign-off checks that need only the sources
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # constraints and taps on the placed layout
 early: place_detail

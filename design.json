@@ -73,8 +73,8 @@
       "+test=ring",
       "+test=ring_reset",
       "+test=clk_reset",
-      "+test=both_resets",
-      "+test=both_resets +seed=2",
+      "+test=both_resets +verilator+rand+reset+2",
+      "+test=both_resets +seed=2 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=framing",
       "+test=extremes"
     ]

@@ -74,7 +74,7 @@ Four tile buffers hold whole tiles. Each is two 256 x 128 SRAMs with eight 16-bi
 
 A pass processes lines 0 to ``N - 1`` in order. For line ``l`` it reads words ``n * (N / 8) + l / 8`` for ``n`` from 0 to ``N - 1``, one a cycle, and takes lane ``l mod 8`` of each. That read crosses the words of its source and makes one corner turn. Result sample ``n`` of line ``l`` goes to lane ``n mod 8`` of word ``l * (N / 8) + n / 8`` of the destination, which is written once its eight samples are present. Pass 1 reads the column words of the input buffer and so processes rows; pass 2 processes columns and pass 3 rows again.
 
-The engine takes one line at a time, one sample a cycle, and never stalls inside a tile. Lines of one pass follow each other without a gap. Because the SRAMs have one port, a pass starts in the cycle after the last word of the previous pass was written. With a line latency of ``L`` cycles, from a line's first buffer read to its first result word written, a pass lasts ``N^2 - 7 + L`` cycles. Pass 1 of the next tile shares no buffer with pass 3 and starts after the last read of pass 3, if its input buffer is full. The tile period is therefore ``3 N^2 - 14 + 2 L``, which must stay at or below 12,900 cycles, so ``L`` may be at most 176.
+The engine takes one line at a time, one sample a cycle, and never stalls inside a tile. Lines of one pass follow each other without a gap. Because the SRAMs have one port, a pass starts in the cycle after the last word of the previous pass was written. With a line latency of ``L`` cycles, from a line's first buffer read to its first result word written, a pass lasts ``N^2 - 7 + L`` cycles. Pass 1 of the next tile shares no buffer with pass 3 and starts after the last read of pass 3, if its input buffer is full. The tile period is therefore ``3 N^2 - 14 + 2 L``, which must stay at or below 12,900 cycles. The line latency has its own limit of 176 cycles, which fixes the gap between passes, so the period stays at or below 12,626 cycles at 64 points.
 
 An input buffer is free, then filled by the input unit, read by pass 1, idle during pass 2, and written by pass 3 while the output unit reads its completed rows. A pass 3 write has priority over an output read in the same cycle. The buffer is free again when the output unit has read its last row. The input unit fills only a free buffer, so output back-pressure reaches the input.
 
@@ -159,3 +159,60 @@ The inverse is the transpose of the forward graph with conjugate twiddles: decim
 - Stage with ``h = B/2``: the same, except that where the lower element's offset ``(i + h) mod B`` lies in ``[3B/4, B)`` it is first multiplied by ``+j`` inside the sum: the outputs are ``sat16(a_re - c_im) + j sat16(a_im + c_re)`` and ``sat16(a_re + c_im) + j sat16(a_im - c_re)``.
 
 The lone stage (``h`` = 1) is a plain saturating butterfly. The pass result for sample ``n`` of the line is the real part of ``x[n]``.
+
+Schedule and line latency
+-------------------------
+
+Every line of every pass has the same latency, set by the pipeline. The table gives it for ``POINTS`` = 64, as counted in the RTL and measured by the line-latency check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Segment
+     - Cycles
+   * - read address, SRAM, capture, lane select and transport to the engine
+     - 6
+   * - forward transform (63 of delay lines, 6 butterflies, 2 multipliers of 3)
+     - 75
+   * - rotator
+     - 4
+   * - inverse transform
+     - 75
+   * - engine output register
+     - 1
+   * - transport to the destination, eight-lane word and write
+     - 8
+   * - line latency ``L``
+     - 169
+
+With ``L`` = 169 the tile period is 12,612 cycles (3 x 4,096 - 14 + 2 x 169), or 324.8 Mpixel/s of input and 248.7 Mpixel/s of output at 1.0625 GHz.
+
+Floorplan
+---------
+
+The block is a 4:1 rectangle with the core equal to the die. It lies between the image aligner to the north and the defect comparator to the south, with the ring entering from the channel to the west and leaving to the east. The eight SRAMs stand upright (N or FN, so their M4 pins stay horizontal) and flush with the south edge. The two SRAMs of a buffer face each other across a 10 um channel that holds the buffer's address generator, read capture and write word, and the buffers on each side of the engine stand back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Rule
+   * - outline
+     - (synthesized cell area + 11,236 um\ :sup:`2` of SRAMs) / 0.54, at 4:1; trial 368 x 92 um
+   * - west to east
+     - ring entry, ``IN_A``, ``IN_B``, I/O column (input unit north, output unit south, controller, ring node), engine, ``INT_1``, ``INT_2``, ring exit
+   * - buffer width
+     - 2 x 16.72 + 10 = 43.44 um
+   * - pins
+     - ``s_axis_*``, ``clk``, ``rst_n``, ``scan_en`` north over the I/O column and engine; ``m_axis_*`` south over the I/O column; ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in`` west; ``ring_out_*``, ``scan_out`` east
+   * - layers
+     - signals on M1 to M7; power straps on M8 and M9, joined to the M1 and M2 rails by via stacks, with an M9 VDD and VSS pair in every buffer channel and over every SRAM
+   * - long wires
+     - 16-bit sample streams and line commands between the engine and the buffers, with one register stage about every 250 um; the 128-bit words stay inside each buffer's channel
+
+Clocking
+--------
+
+``clk`` enters on the north edge over the engine and drives one balanced tree. The SRAM clock pins hang on an earlier branch than the registers that capture their data and drive their inputs, so the SRAMs' 50 ps input hold is met by skew and not by delay cells. ``ring_clk`` drives the ring node alone and is asynchronous to ``clk``. Four signals cross between the domains: the commit request, the acknowledge and the ``clk`` reset flag, each through a two-flip-flop synchronizer, and the commit set, which is stable whenever the synchronized request that qualifies it is high. Clock gates (the kit's ICG cell) gate the input unit's lanes, the read captures, the output serializer, the shadow set and the idle engine, and each is held open while its domain is in reset and while ``scan_en`` is high. In shift mode both clocks run at 100 MHz and every flip-flop is on one of 16 scan chains, 15 on ``clk`` and one on ``ring_clk``.

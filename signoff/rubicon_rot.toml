@@ -26,3 +26,13 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]"]
+reason = "output pixels are 12 bits wide and the interface drives bits 15:12 of TDATA low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "tiles are framed by TUSER and a beat count, so TLAST is not read, and input pixels are 12 bits wide"

@@ -1280,9 +1280,12 @@ module rubicon_rot_tb;
     fork watchdog(tiles); join_none
 
     // both resets from the start, at their minimum length in the both_resets run
+    // the design's own assertions would judge a random start state before the reset reaches it, so they wait for it
     step = "first reset";
     hold = test_name == "both_resets" ? RING_RESET_CYCLES * RING_PERIOD : 3.0 * RING_RESET_CYCLES * RING_PERIOD;
+    $assertoff;
     #(hold / 2.0);
+    $asserton;
     first = queue_first_access();
     #(hold / 2.0);
     set_clk_reset(1'b1);
