@@ -119,13 +119,13 @@ The tiles are the same kinds at both sizes.
      - 10 degrees, translations 3.25, -1.5 and 0.75 pixels, margin 0
      - fa67, 0b1d, fa67, 0340, fe80, 00c0, 0
    * - 2
-     - -30 degrees, translations 0.5, -0.5 and 0.5 pixels, margin ``N / 8``
+     - -30 degrees, translations 0.5, -0.5 and 0.5 pixels, margin ``N / 8 - 1``, which crosses a word boundary
      - 1126, e000, 1126, 0080, ff80, 0080, 8
    * - 3
      - extreme coefficients and translations, margin ``N / 8``
      - 7fff, 8000, 7fff, 8000, 7fff, 8000, 8
 
-Rotation sets use ``COEF1 = COEF3 = -tan(a/2)`` and ``COEF2 = sin(a)``, rounded to 14 fraction bits. At 32 the sets differ only in the margins (2 for set 0, 4 for sets 2 and 3).
+Rotation sets use ``COEF1 = COEF3 = -tan(a/2)`` and ``COEF2 = sin(a)``, rounded to 14 fraction bits. At 32 the sets differ only in the margins (2 for set 0, 3 for set 2 and 4 for set 3).
 
 The 64 line cases are the same at both sizes.
 

@@ -39,7 +39,7 @@ def parameter_sets(points):
     return [
         [0, 0, 0, 0, 0, 0, points // 16],
         rotation_set(10, (3.25, -1.5, 0.75), 0),
-        rotation_set(-30, (0.5, -0.5, 0.5), points // 8),
+        rotation_set(-30, (0.5, -0.5, 0.5), points // 8 - 1),
         [0x7FFF, 0x8000, 0x7FFF, 0x8000, 0x7FFF, 0x8000, points // 8],
     ]
 
