@@ -92,7 +92,7 @@ eqcheck: $(FLOW_DIR)/place_detail.odb
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	for lib in $(EQ_LIBS); do case $$lib in *.gz) gunzip -c $$lib > $(EQ_DIR)/in/lib/$$(basename $$lib .gz);; *) cp $$lib $(EQ_DIR)/in/lib/;; esac; done
 	{ cat tools/eqcheck.yaml; echo "liberty_files: [$$(cd $(EQ_DIR) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd,)]"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; exit $$status
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h -m 1 "Verdict" $(EQ_DIR)/run.log || tail -5 $(EQ_DIR)/run.log; exit $$status
 
 # cells are drawn only from about 1,400 pixels across, so the picture is taken there and then reduced to 16 colours
 placed_image: $(FLOW_DIR)/place_detail.odb
