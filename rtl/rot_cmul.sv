@@ -14,7 +14,8 @@ module rot_cmul
 );
 
   localparam int HALF_BITS = SAMPLE_BITS / 2;
-  localparam int PART_BITS = SAMPLE_BITS + HALF_BITS + 2;
+  localparam int PART_BITS = SAMPLE_BITS + HALF_BITS + 1;
+  localparam int RE_HIGH_BITS = PART_BITS - 1;
   localparam int SUM_BITS = 2 * SAMPLE_BITS + 1;
   localparam int ROUNDED_BITS = SUM_BITS - TABLE_FRACTION;
   localparam logic signed [SUM_BITS-1:0] HALF_UNIT = SUM_BITS'(1) <<< (TABLE_FRACTION - 1);
@@ -51,14 +52,15 @@ module rot_cmul
   assign sine_high = s[SAMPLE_BITS-1:HALF_BITS];
   assign sine_low = {1'b0, s[HALF_BITS-1:0]};
 
-  // partial sums
-  logic signed [PART_BITS-1:0] re_high;
-  logic signed [PART_BITS-1:0] re_low;
-  logic signed [PART_BITS-1:0] im_high;
-  logic signed [PART_BITS-1:0] im_low;
+  // Partial sums as wide as their range, so that no top bit copies the one below. The real part's
+  // high sum, a difference of two products with signed halves, needs one bit fewer than the others.
+  logic signed [RE_HIGH_BITS-1:0] re_high;
+  logic signed [PART_BITS-1:0]    re_low;
+  logic signed [PART_BITS-1:0]    im_high;
+  logic signed [PART_BITS-1:0]    im_low;
 
   always_ff @(posedge clk) begin
-    re_high <= PART_BITS'(a) * PART_BITS'(cosine_high) - PART_BITS'(b) * PART_BITS'(sine_high);
+    re_high <= RE_HIGH_BITS'(a) * RE_HIGH_BITS'(cosine_high) - RE_HIGH_BITS'(b) * RE_HIGH_BITS'(sine_high);
     re_low <= PART_BITS'(a) * PART_BITS'(cosine_low) - PART_BITS'(b) * PART_BITS'(sine_low);
     im_high <= PART_BITS'(a) * PART_BITS'(sine_high) + PART_BITS'(b) * PART_BITS'(cosine_high);
     im_low <= PART_BITS'(a) * PART_BITS'(sine_low) + PART_BITS'(b) * PART_BITS'(cosine_low);
@@ -69,7 +71,7 @@ module rot_cmul
   logic signed [ROUNDED_BITS-1:0] im_rounded;
 
   always_ff @(posedge clk) begin
-    re_rounded <= round(combine(re_high, re_low));
+    re_rounded <= round(combine(PART_BITS'(re_high), re_low));
     im_rounded <= round(combine(im_high, im_low));
   end
 

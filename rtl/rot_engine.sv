@@ -19,7 +19,7 @@ module rot_engine
   output logic                          busy
 );
 
-  // latencies must match the transforms, which the phase alignment assertion checks
+  // latencies must match the transforms, which the phase alignment assertions check
   localparam int TWIDDLE_LATENCY = 3;
   localparam int TRANSFORM_LATENCY = (POINTS - 1) + LOG2_POINTS + TWIDDLE_LATENCY * ((LOG2_POINTS - 1) / 2);
   localparam int FORWARD_LATENCY = TRANSFORM_LATENCY;
@@ -43,7 +43,6 @@ module rot_engine
 
   // forward transform
   logic                          forward_valid;
-  logic [LOG2_POINTS-1:0]        forward_index;
   logic signed [SAMPLE_BITS-1:0] forward_re;
   logic signed [SAMPLE_BITS-1:0] forward_im;
 
@@ -53,14 +52,11 @@ module rot_engine
     .in_valid  (in_valid),
     .in_re     (in_sample),
     .out_valid (forward_valid),
-    .out_index (forward_index),
     .out_re    (forward_re),
     .out_im    (forward_im)
   );
 
   // phase ramp
-  logic                          phase_valid;
-  logic [LOG2_POINTS-1:0]        phase_index;
   logic                          phase_nyquist;
   logic signed [SAMPLE_BITS-1:0] phase_cosine;
   logic signed [SAMPLE_BITS-1:0] phase_sine;
@@ -74,8 +70,6 @@ module rot_engine
     .cmd_coef    (in_cmd.coef),
     .cmd_trans   (in_cmd.trans[SHIFT_BITS-1:0]),
     .cmd_line    (in_cmd.line),
-    .out_valid   (phase_valid),
-    .out_index   (phase_index),
     .out_nyquist (phase_nyquist),
     .out_cosine  (phase_cosine),
     .out_sine    (phase_sine)
@@ -83,7 +77,6 @@ module rot_engine
 
   // rotation
   logic                          rotated_valid;
-  logic [LOG2_POINTS-1:0]        rotated_index;
   logic signed [SAMPLE_BITS-1:0] rotated_re;
   logic signed [SAMPLE_BITS-1:0] rotated_im;
 
@@ -91,14 +84,12 @@ module rot_engine
     .clk        (gclk),
     .rst        (rst),
     .in_valid   (forward_valid),
-    .in_index   (forward_index),
     .in_re      (forward_re),
     .in_im      (forward_im),
     .in_cosine  (phase_cosine),
     .in_sine    (phase_sine),
     .in_nyquist (phase_nyquist),
     .out_valid  (rotated_valid),
-    .out_index  (rotated_index),
     .out_re     (rotated_re),
     .out_im     (rotated_im)
   );
@@ -120,7 +111,15 @@ module rot_engine
   );
 
   // command queue, pushed at the first input sample and popped at the first output sample
-  line_cmd_t              command_queue [2**COMMAND_BITS];
+  typedef struct packed {
+    logic [1:0]           pass;
+    logic [LINE_BITS-1:0] line;
+    logic [1:0]           dest;
+    logic                 last;
+  } line_tag_t;
+
+  line_tag_t              command_queue [2**COMMAND_BITS];
+  line_tag_t              out_tag;
   logic [COMMAND_BITS:0]  command_write;
   logic [COMMAND_BITS:0]  command_read;
   logic [COMMAND_BITS:0]  command_write_next;
@@ -149,7 +148,12 @@ module rot_engine
 
   always_ff @(posedge gclk) begin
     if (push) begin
-      command_queue[command_write[COMMAND_BITS-1:0]] <= in_cmd;
+      command_queue[command_write[COMMAND_BITS-1:0]] <= '{
+        pass: in_cmd.pass,
+        line: in_cmd.line,
+        dest: in_cmd.dest,
+        last: in_cmd.last
+      };
     end
   end
 
@@ -157,10 +161,8 @@ module rot_engine
   always_ff @(posedge gclk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      out_first <= 1'b0;
     end else begin
       out_valid <= inverse_valid;
-      out_first <= pop;
     end
   end
 
@@ -168,16 +170,35 @@ module rot_engine
     out_index <= inverse_index;
     out_sample <= inverse_re;
     if (pop) begin
-      out_cmd <= command_queue[command_read[COMMAND_BITS-1:0]];
+      out_tag <= command_queue[command_read[COMMAND_BITS-1:0]];
     end
   end
 
-  // alignment of the phase ramp and whole lines into the inverse
-  phase_aligned: assert property (@(posedge gclk) disable iff (rst)
-    forward_valid |-> phase_valid && phase_index == forward_index);
+  assign out_first = out_valid & (out_index == '0);
 
-  rotated_contiguous: assert property (@(posedge gclk) disable iff (rst)
-    rotated_valid && rotated_index != LOG2_POINTS'(POINTS - 1) |=> rotated_valid && rotated_index == $past(rotated_index) + 1'b1);
+  // The coefficient and translation were spent on the phase ramp, so they leave as zero.
+  assign out_cmd = '{
+    pass: out_tag.pass,
+    line: out_tag.line,
+    dest: out_tag.dest,
+    last: out_tag.last,
+    coef: '0,
+    trans: '0
+  };
+
+  // phase ramp against the forward output, where the second bin of a line is the nyquist bin
+  phase_aligned: assert property (@(posedge gclk) disable iff (rst)
+    $rose(forward_valid) |=> forward_valid && phase_nyquist);
+
+  nyquist_in_line: assert property (@(posedge gclk) disable iff (rst)
+    phase_nyquist |-> forward_valid && $past(forward_valid));
+
+  // whole lines out of the inverse
+  line_start: assert property (@(posedge gclk) disable iff (rst)
+    $rose(inverse_valid) |-> inverse_index == '0);
+
+  line_unbroken: assert property (@(posedge gclk) disable iff (rst)
+    inverse_valid && inverse_index != '0 |-> $past(inverse_valid));
 
   // command queue bounds
   queue_not_full: assert property (@(posedge gclk) disable iff (rst)

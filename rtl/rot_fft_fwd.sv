@@ -6,7 +6,6 @@ module rot_fft_fwd
   input  logic                          in_valid,
   input  logic signed [SAMPLE_BITS-1:0] in_re,
   output logic                          out_valid,
-  output logic [LOG2_POINTS-1:0]        out_index,
   output logic signed [SAMPLE_BITS-1:0] out_re,
   output logic signed [SAMPLE_BITS-1:0] out_im
 );
@@ -69,14 +68,6 @@ module rot_fft_fwd
       assign node_re[s] = stage_re;
       assign node_im[s] = stage_im;
     end
-  end
-
-  // output position
-  always_ff @(posedge clk) begin
-    if (rst)
-      out_index <= '0;
-    else if (node_valid[STAGES])
-      out_index <= out_index + LOG2_POINTS'(1);
   end
 
   assign out_valid = node_valid[STAGES];

@@ -12,8 +12,6 @@ module rot_phase_gen
   input  logic [SHIFT_BITS-1:0]         cmd_trans,
   input  logic [LINE_BITS-1:0]          cmd_line,
 
-  output logic                          out_valid,
-  output logic [LOG2_POINTS-1:0]        out_index,
   output logic                          out_nyquist,
   output logic signed [SAMPLE_BITS-1:0] out_cosine,
   output logic signed [SAMPLE_BITS-1:0] out_sine
@@ -157,66 +155,33 @@ module rot_phase_gen
   end
 
   // ramp product in two halves
-  logic                      part_valid;
-  logic [LOG2_POINTS-1:0]    part_index;
   logic                      part_nyquist;
   logic [SHIFT_BITS-1:0]     ramp_low;
   logic [RAMP_HIGH_BITS-1:0] ramp_high;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      part_valid <= 1'b0;
-    end else begin
-      part_valid <= bin_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    part_index <= bin;
     part_nyquist <= bin == LOG2_POINTS'(1);
     ramp_low <= SHIFT_BITS'(line_shift * frequency[BIN_LOW_BITS-1:0]);
     ramp_high <= RAMP_HIGH_BITS'($signed({1'b0, line_shift}) * $signed(frequency[LOG2_POINTS-1:BIN_LOW_BITS]));
   end
 
   // ramp sum
-  logic                   ramp_valid;
-  logic [LOG2_POINTS-1:0] ramp_index;
-  logic                   ramp_nyquist;
-  logic [SHIFT_BITS-1:0]  ramp;
+  logic                  ramp_nyquist;
+  logic [SHIFT_BITS-1:0] ramp;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ramp_valid <= 1'b0;
-    end else begin
-      ramp_valid <= part_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ramp_index <= part_index;
     ramp_nyquist <= part_nyquist;
     ramp <= ramp_low + {ramp_high, BIN_LOW_BITS'(0)};
   end
 
   // phase, negated after rounding because ties to even is symmetric about zero
-  logic                   ramp_round;
-  logic                   phase_valid;
-  logic [LOG2_POINTS-1:0] phase_index;
-  logic                   phase_nyquist;
-  logic [PHASE_BITS-1:0]  phase;
+  logic                  ramp_round;
+  logic                  phase_nyquist;
+  logic [PHASE_BITS-1:0] phase;
 
   assign ramp_round = ramp[PHASE_SHIFT-1] & ((|ramp[PHASE_SHIFT-2:0]) | ramp[PHASE_SHIFT]);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      phase_valid <= 1'b0;
-    end else begin
-      phase_valid <= ramp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    phase_index <= ramp_index;
     phase_nyquist <= ramp_nyquist;
     phase <= ~ramp[SHIFT_BITS-1:PHASE_SHIFT] + PHASE_BITS'(!ramp_round);
   end
@@ -230,15 +195,6 @@ module rot_phase_gen
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= phase_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_index <= phase_index;
     out_nyquist <= phase_nyquist;
   end
 

@@ -5,7 +5,6 @@ module rot_rotator
   input  logic                          rst,
 
   input  logic                          in_valid,
-  input  logic [LOG2_POINTS-1:0]        in_index,
   input  logic signed [SAMPLE_BITS-1:0] in_re,
   input  logic signed [SAMPLE_BITS-1:0] in_im,
   input  logic signed [SAMPLE_BITS-1:0] in_cosine,
@@ -13,7 +12,6 @@ module rot_rotator
   input  logic                          in_nyquist,
 
   output logic                          out_valid,
-  output logic [LOG2_POINTS-1:0]        out_index,
   output logic signed [SAMPLE_BITS-1:0] out_re,
   output logic signed [SAMPLE_BITS-1:0] out_im
 );
@@ -36,9 +34,8 @@ module rot_rotator
     .out_im (product_im)
   );
 
-  // valid, index and nyquist flag alongside the multiplier
+  // valid and nyquist flag alongside the multiplier
   logic [MULTIPLY_LATENCY-1:0] valid_pipe;
-  logic [LOG2_POINTS-1:0]      index_pipe [MULTIPLY_LATENCY];
   logic [MULTIPLY_LATENCY-1:0] nyquist_pipe;
 
   always_ff @(posedge clk) begin
@@ -50,10 +47,6 @@ module rot_rotator
   end
 
   always_ff @(posedge clk) begin
-    index_pipe[0] <= in_index;
-    for (int i = 1; i < MULTIPLY_LATENCY; i++) begin
-      index_pipe[i] <= index_pipe[i-1];
-    end
     nyquist_pipe <= {nyquist_pipe[MULTIPLY_LATENCY-2:0], in_nyquist};
   end
 
@@ -67,7 +60,6 @@ module rot_rotator
   end
 
   always_ff @(posedge clk) begin
-    out_index <= index_pipe[MULTIPLY_LATENCY-1];
     out_re <= product_re;
     out_im <= nyquist_pipe[MULTIPLY_LATENCY-1] ? '0 : product_im;
   end

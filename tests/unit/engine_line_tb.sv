@@ -191,6 +191,13 @@ module engine_line_tb;
     $error("cycle %0d: %s", cycle, message);
   endtask
 
+  // the engine returns the line's pass, index, destination and last flag; the
+  // coefficient and translation are used up by the phase ramp and leave as zero
+  function automatic bit same_tag(line_cmd_t got, line_cmd_t sent);
+    return got.pass == sent.pass && got.line == sent.line && got.dest == sent.dest && got.last == sent.last
+           && got.coef == '0 && got.trans == '0;
+  endfunction
+
   // true when a sample of line k in a stream may appear at this cycle
   function automatic bit expected_at(int k, int cycle);
     return k >= 0 && (!lost[k] || cycle <= reset_start);
@@ -227,10 +234,9 @@ module engine_line_tb;
       if (!expected_at(k, cycle)) begin
         fail("forward sample outside a line");
       end else if (!lost[k]) begin
-        if (u_dut.forward_index != LOG2_POINTS'(n)
-            || u_dut.forward_re != spectra[index] || u_dut.forward_im != spectra[index + 1]) begin
-          fail($sformatf("line %0d forward bin %0d: index %0d (%0d, %0d), expected (%0d, %0d)",
-                         k, n, u_dut.forward_index, u_dut.forward_re, u_dut.forward_im,
+        if (u_dut.forward_re != spectra[index] || u_dut.forward_im != spectra[index + 1]) begin
+          fail($sformatf("line %0d forward bin %0d: (%0d, %0d), expected (%0d, %0d)",
+                         k, n, u_dut.forward_re, u_dut.forward_im,
                          $signed(spectra[index]), $signed(spectra[index + 1])));
         end
         forward_count <= forward_count + 1;
@@ -262,7 +268,7 @@ module engine_line_tb;
         fail("output sample outside a line");
       end else if (!lost[k]) begin
         if (out_index != LOG2_POINTS'(n) || out_first != (n == 0)
-            || out_sample != results[k * POINTS + n] || out_cmd != line_cmd[k]) begin
+            || out_sample != results[k * POINTS + n] || !same_tag(out_cmd, line_cmd[k])) begin
           fail($sformatf("line %0d sample %0d: index %0d first %0b %0d cmd %h, expected %0d cmd %h",
                          k, n, out_index, out_first, out_sample, out_cmd,
                          $signed(results[k * POINTS + n]), line_cmd[k]));

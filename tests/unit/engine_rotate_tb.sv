@@ -141,8 +141,6 @@ module engine_rotate_tb;
   logic [COEF_BITS-1:0]          cmd_coef;
   logic [TRANS_BITS-1:0]         cmd_trans;
   logic [LINE_BITS-1:0]          cmd_line;
-  logic                          phase_valid;
-  logic [LOG2_POINTS-1:0]        phase_index;
   logic                          phase_nyquist;
   logic signed [SAMPLE_BITS-1:0] phase_cosine;
   logic signed [SAMPLE_BITS-1:0] phase_sine;
@@ -156,8 +154,6 @@ module engine_rotate_tb;
     .cmd_coef    (cmd_coef),
     .cmd_trans   (cmd_trans[SHIFT_BITS-1:0]),
     .cmd_line    (cmd_line),
-    .out_valid   (phase_valid),
-    .out_index   (phase_index),
     .out_nyquist (phase_nyquist),
     .out_cosine  (phase_cosine),
     .out_sine    (phase_sine)
@@ -168,7 +164,6 @@ module engine_rotate_tb;
   logic signed [SAMPLE_BITS-1:0] fwd_re;
   logic signed [SAMPLE_BITS-1:0] fwd_im;
   logic                          rot_valid;
-  logic [LOG2_POINTS-1:0]        rot_index;
   logic signed [SAMPLE_BITS-1:0] rot_re;
   logic signed [SAMPLE_BITS-1:0] rot_im;
 
@@ -176,14 +171,12 @@ module engine_rotate_tb;
     .clk        (clk),
     .rst        (rst),
     .in_valid   (fwd_valid),
-    .in_index   (fwd_index),
     .in_re      (fwd_re),
     .in_im      (fwd_im),
     .in_cosine  (phase_cosine),
     .in_sine    (phase_sine),
     .in_nyquist (phase_nyquist),
     .out_valid  (rot_valid),
-    .out_index  (rot_index),
     .out_re     (rot_re),
     .out_im     (rot_im)
   );
@@ -245,33 +238,29 @@ module engine_rotate_tb;
     int bin;
     int due;
 
-    if (!rst && phase_valid != fwd_valid) begin
-      fail($sformatf("phase valid %0b, forward valid %0b", phase_valid, fwd_valid));
-    end
-    if (!rst && fwd_valid && phase_index != fwd_index) begin
-      fail($sformatf("phase index %0d, forward index %0d", phase_index, fwd_index));
-    end
-    if (!rst && fwd_valid && phase_nyquist != (fwd_index == 1)) begin
-      fail($sformatf("nyquist flag %0b at bin %0d", phase_nyquist, fwd_index));
+    if (!rst && phase_nyquist != (fwd_valid && fwd_index == 1)) begin
+      fail($sformatf("nyquist flag %0b, forward valid %0b at bin %0d", phase_nyquist, fwd_valid, fwd_index));
     end
 
-    if (!rst && u_phase_gen.phase_valid) begin
+    if (!rst && phase_count < BINS) begin
       k = phase_count / POINTS;
       bin = phase_count % POINTS;
       due = start_cycle[k] + LEAD + bin - 1;
-      if (cycle != due || int'(u_phase_gen.phase) != phases[phase_count]) begin
-        fail($sformatf("line %0d bin %0d: phase %0d at cycle %0d, expected %0d at %0d",
-                       k, bin, u_phase_gen.phase, cycle, phases[phase_count], due));
+      if (cycle == due) begin
+        if (int'(u_phase_gen.phase) != phases[phase_count]) begin
+          fail($sformatf("line %0d bin %0d: phase %0d at cycle %0d, expected %0d",
+                         k, bin, u_phase_gen.phase, cycle, phases[phase_count]));
+        end
+        phase_count <= phase_count + 1;
       end
-      phase_count <= phase_count + 1;
     end
 
     if (!rst && rot_valid) begin
       k = rot_count / POINTS;
       bin = rot_count % POINTS;
       due = start_cycle[k] + LEAD + bin + ROTATOR_LATENCY;
-      if (cycle != due || rot_index != LOG2_POINTS'(bin)) begin
-        fail($sformatf("line %0d bin %0d: index %0d at cycle %0d, expected at %0d", k, bin, rot_index, cycle, due));
+      if (cycle != due) begin
+        fail($sformatf("line %0d bin %0d at cycle %0d, expected at %0d", k, bin, cycle, due));
       end else if (k < CASE_LINES
                    && (rot_re != rotated[2 * rot_count] || rot_im != rotated[2 * rot_count + 1])) begin
         fail($sformatf("line %0d bin %0d: (%0d, %0d), expected (%0d, %0d)", k, bin, rot_re, rot_im,

@@ -100,7 +100,7 @@ fft-negative: $(foreach bench,$(FFT_BENCHES),$(FFT_BUILD)/p64/$(bench)/fft_$(ben
 	$(call fft_mutant,rounding,rot_cmul.sv,s/value\[TABLE_FRACTION\] & ~tie/value[TABLE_FRACTION]/,cmul)
 	$(call fft_mutant,table,rot_sine_table.svh,s/d9352/d9353/,cmul)
 	$(call fft_mutant,folding,rot_sine_rom.sv,s/cosine_negative = quadrant\[1\] \^ quadrant\[0\]/cosine_negative = quadrant[1]/,cmul)
-	$(call fft_mutant,twiddle,rot_fft_twiddle.sv,s/assign phase = CONJUGATE \? step : -step;/assign phase = CONJUGATE ? -step : step;/,inv)
+	$(call fft_mutant,twiddle,rot_fft_twiddle.sv,s/if \(!CONJUGATE\)/if (CONJUGATE)/,inv)
 	$(call fft_mutant,latency,rot_fft_fwd.sv,s/FWD_LATENCY = \(POINTS - 1\)/FWD_LATENCY = POINTS/,fwd,latency_check)
 
 fft-clean:

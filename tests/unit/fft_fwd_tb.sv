@@ -11,7 +11,6 @@ module fft_fwd_tb;
   logic in_valid = 1'b0;
   logic signed [SAMPLE_BITS-1:0] in_re = '0;
   logic out_valid;
-  logic [LOG2_POINTS-1:0] out_index;
   logic signed [SAMPLE_BITS-1:0] out_re;
   logic signed [SAMPLE_BITS-1:0] out_im;
 
@@ -21,7 +20,6 @@ module fft_fwd_tb;
     .in_valid  (in_valid),
     .in_re     (in_re),
     .out_valid (out_valid),
-    .out_index (out_index),
     .out_re    (out_re),
     .out_im    (out_im)
   );
@@ -91,8 +89,6 @@ module fft_fwd_tb;
     if (output_count == 0 && cycle - starts[0] != dut.FWD_LATENCY)
       report($sformatf("line %0d left after %0d clocks, FWD_LATENCY is %0d",
                        line, cycle - starts[0], dut.FWD_LATENCY));
-    if (int'(out_index) != output_count)
-      report($sformatf("line %0d: out_index %0d, expected %0d", line, out_index, output_count));
     position = line * POINTS + output_count;
     if (out_re !== spectra[2 * position] || out_im !== spectra[2 * position + 1])
       report($sformatf("line %0d index %0d: got %0d %0d, expected %0d %0d", line, output_count,
