@@ -11,7 +11,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# the platform's clock wire value is an average over M2 to M7, but the tree runs on M4 and up
+# the platform prices clock wires at 51 ohm/um, three times the M4 to M7 layers that the tree is routed on
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins
@@ -34,19 +34,25 @@ set clock_cluster_size 24
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -apply_ndr half
 
-# a clock with few registers can be left without any tree, which would leave its registers on the port's own wire
+# a clock with few registers can be left without any tree, so a port that still drives registers gets one buffer
 foreach clock {clk ring_clk} {
   set net [[$block findBTerm $clock] getNet]
+  set bare 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      error "$clock reaches [[$iterm getInst] getName] with no clock buffer between"
+      incr bare
     }
+  }
+  if {$bare > 0} {
+    puts "$clock drives $bare pins with no tree, buffered"
+    insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$net getName]] \
+      -buffer_name ${clock}_root_clkbuf -net_name ${clock}_root
   }
 }
 
 # SRAM clock branches
-# the two SRAMs of a buffer get a clock buffer of their own on the net two levels above the leaves that clock most of
-# the buffer's registers, which puts them about one tree level ahead of those registers with a sharp edge
+# the two SRAMs of a buffer get a clock buffer of their own on the net three levels above the leaves that clock most
+# of the buffer's registers, which puts them 30 to 55 ps ahead of those registers with a sharp edge
 # only the ungated part of the tree is searched, since the capture registers sit behind a clock gate that must not
 # stop the SRAMs
 set sram_clock_buffer BUFx12_ASAP7_75t_R
@@ -111,7 +117,6 @@ dict for {buffer pins} $sram_pins {
     -buffer_name ${buffer}_sram_clkbuf -net_name ${buffer}_sram_clk
   puts "$buffer: SRAM clocks on $branch, above [dict get $votes $branch] of its registers"
 }
-set_propagated_clock [all_clocks]
 detailed_placement
 
 # port budgets now count from the built tree

@@ -45,6 +45,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_corner_slack $report_dir/route_global_summary.rpt {SS FF}
 report_design_area >> $report_dir/route_global_summary.rpt
 
-write_guides $flow_dir/route_global.guide
 write_db $flow_dir/route_global.odb
 write_def $flow_dir/route_global.def

@@ -36,22 +36,39 @@ foreach clock {clk ring_clk} {
     lappend failures "$clock: no such port or net"
     continue
   }
+  set unbuffered {}
   foreach iterm [[$bterm getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    set cell [get_lib_cells -quiet [$master getName]]
+    set cell [get_lib_cells -quiet [[[$iterm getInst] getMaster] getName]]
     if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-      lappend failures "$clock: the port drives [[$iterm getInst] getName] ([$master getName]) with no clock tree between"
+      lappend unbuffered [[$iterm getInst] getName]
     }
+  }
+  if {[llength $unbuffered]} {
+    lappend failures "$clock: the port drives [llength $unbuffered] cells with no clock tree between, [lindex [lsort $unbuffered] 0] among them"
   }
 }
 
-# extracted parasitics
-set spef_file [file rootname $report_file].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file
-read_spef $spef_file
-file delete $spef_file
+# parasitics
+# a layout without wires is measured on placement estimates, and the report says so
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set spef_file [file rootname $report_file].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  puts $report "no routed wires: latencies are placement estimates"
+}
 
 # insertion delay and skew
 # each register's latency is taken midway between its early and late arrival, the macros are counted apart
