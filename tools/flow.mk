@@ -102,3 +102,7 @@ placed_image: $(FLOW_DIR)/place_detail.odb
 	convert $(FLOW_DIR)/placed.png -colors 16 PNG8:doc/images/placed.png
 
 include scripts/check_floorplan.mk
+
+# tool-neutral name of the equivalence step
+.PHONY: equivalence
+equivalence: eqcheck
