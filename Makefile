@@ -11,7 +11,6 @@ include tb/bench.mk
 -include tools/checks.mk
 -include tools/flow_back.mk
 -include $(wildcard tests/unit/*.mk)
-include scripts/check_floorplan.mk
 
 .PHONY: test model-test model-accuracy vectors signoff-ci early
 
