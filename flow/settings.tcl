@@ -56,10 +56,15 @@ set pin_sides {
 set pin_spans [dict create top [list $middle_west $middle_east] bottom [list $middle_west $io_column_east]]
 
 # power grid
+# strap_pitch_m9 is the largest step between the M9 pairs over the middle rows
 set rail_width 0.018
 set strap_width 1.6
 set strap_spacing 1.0
-set strap_pitch_m9 21.6
+set strap_pitch_m9 14.4
+set stack_cut_pitch 0.114
+set stack_columns 4
+set bridge_width 1.6
+set bridge_pitch 5.4
 
 # placement
 set place_density 0.60
