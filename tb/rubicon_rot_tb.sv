@@ -19,6 +19,11 @@ module rubicon_rot_tb;
   localparam int MARGIN_RESET = N / 16;
   localparam int TILE_PERIOD_BOUND = 3 * N * N + 1000;
 
+  // line latency by the segments of the schedule table, with both transforms scaled to N
+  localparam int TRANSFORM_LATENCY = (N - 1) + $clog2(N) + 3 * (($clog2(N) - 1) / 2);
+  localparam int LINE_LATENCY = 6 + TRANSFORM_LATENCY + 4 + TRANSFORM_LATENCY + 1 + 8;
+  localparam int TILE_PERIOD = 3 * N * N - 14 + 2 * LINE_LATENCY;
+
   localparam int CASE_POINTS = N == 64 ? rot_tb_cases_64::CASE_POINTS : rot_tb_cases_32::CASE_POINTS;
   localparam int TILES = N == 64 ? rot_tb_cases_64::CASE_TILES : rot_tb_cases_32::CASE_TILES;
   localparam int SETS = N == 64 ? rot_tb_cases_64::CASE_SETS : rot_tb_cases_32::CASE_SETS;
@@ -887,10 +892,15 @@ module rubicon_rot_tb;
     join_none
     wait_tiles_out(tiles);
 
-    // the first interval still holds the start-up
-    for (int number = 2; number < tiles; number++) begin
+    // each tile is full before pass 3 of the tile ahead ends, so its pass 1 follows at once and the
+    // output tiles start one tile period apart. The figure still leaves out the first interval.
+    for (int number = 1; number < tiles; number++) begin
       interval = tile_start_cycles[number] - tile_start_cycles[number - 1];
-      if (interval > largest) largest = interval;
+      if (interval != TILE_PERIOD) begin
+        report_error($sformatf("output tile %0d started %0d cycles after tile %0d, expected the tile period of %0d",
+                               number, interval, number - 1, TILE_PERIOD));
+      end
+      if (number >= 2 && interval > largest) largest = interval;
     end
     foreach (tile_start_cycles[number]) starts = {starts, $sformatf(" %0d", tile_start_cycles[number])};
     $display("output tile starts at cycles%s", starts);
