@@ -21,9 +21,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* FAx1_*}
 
 # floorplan
-# the die is the core, sized at RTL freeze as (synthesized cell area + 11,236 um2 of SRAMs) / 0.54 at 4:1
-set die_width 368.0
-set die_height 92.0
+# the die is the core, fixed at RTL freeze as (5,688 um2 of synthesized cells + 11,236 um2 of SRAMs) / 0.54 at 4:1,
+# with the height rounded to 328 rows
+set die_width 354.24
+set die_height 88.56
 set ring_strip 8.0
 set sram_width 16.72
 set sram_height 84.0
