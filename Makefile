@@ -12,7 +12,7 @@ include tb/bench.mk
 -include tools/flow_back.mk
 -include $(wildcard tests/unit/*.mk)
 
-.PHONY: test model-test model-accuracy vectors signoff-ci early
+.PHONY: test model-test model-accuracy vectors signoff-ci early signoff
 
 # checks of every landing
 test: model-test signoff-ci place_detail check_floorplan check_floorplan_test early checks equivalence
@@ -34,3 +34,9 @@ signoff-ci:
 # constraints and taps on the placed layout
 early: place_detail
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place_detail.def --out build/signoff/early
+
+# every level from a clean checkout to GDS, the whole sign-off and the project's own checks
+signoff: final gds views
+	$(MAKE) --no-print-directory signoff-full; echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory checks
+	@exit $$(cat build/signoff.status)
