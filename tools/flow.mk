@@ -82,13 +82,15 @@ flow_clean:
 
 # equivalence of the placed netlist with the RTL
 # the checker refuses links and inputs in its own folder, so it runs in the real build folder with its inputs one level down
-EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
+EQ_NETLIST ?= $(FLOW_DIR)/place_detail.v
+EQ_NAME ?= eqcheck
+EQ_DIR = $(realpath $(FLOW_DIR))/$(EQ_NAME)
 EQ_LIBS = $(shell echo 'source flow/settings.tcl; puts "$$slow_libs $$macro_lib"' | tclsh)
 
-eqcheck: $(FLOW_DIR)/place_detail.odb
+eqcheck: $(FLOW_DIR)/place_detail.odb $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib
 	gatesyn ref --top $(TOP) -I rtl $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(FLOW_LOGS)/eqcheck_ref.log 2>&1 || { tail -20 $(FLOW_LOGS)/eqcheck_ref.log; exit 1; }
-	perl -0pe 's/,\s*scan_out\s*\);/);/; s/\bscan_out\s*,\s*//; s/\boutput (\[15:0\] )?scan_out;/wire $$1scan_out;/' $(FLOW_DIR)/place_detail.v > $(EQ_DIR)/in/net.v
+	perl -0pe 's/,\s*scan_out\s*\);/);/; s/\bscan_out\s*,\s*//; s/\boutput (\[15:0\] )?scan_out;/wire $$1scan_out;/' $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	for lib in $(EQ_LIBS); do case $$lib in *.gz) gunzip -c $$lib > $(EQ_DIR)/in/lib/$$(basename $$lib .gz);; *) cp $$lib $(EQ_DIR)/in/lib/;; esac; done
 	{ cat tools/eqcheck.yaml; echo "liberty_files: [$$(cd $(EQ_DIR) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd,)]"; } > $(EQ_DIR)/job.yaml
@@ -103,6 +105,9 @@ placed_image: $(FLOW_DIR)/place_detail.odb
 
 include scripts/check_floorplan.mk
 
-# tool-neutral name of the equivalence step
-.PHONY: equivalence
+# tool-neutral names of the equivalence steps, on the placed and on the routed netlist
+.PHONY: equivalence equivalence-final
 equivalence: eqcheck
+
+equivalence-final: final
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FLOW_DIR)/final/$(TOP).v EQ_NAME=eqcheck_final

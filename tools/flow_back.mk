@@ -68,13 +68,15 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha
 $(FLOW_DIR)/route_detail.spef: $(FLOW_DIR)/route_detail.odb
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 
-$(FINAL_DIR)/$(TOP).def: $(FLOW_DIR)/final.def
+# the copies hang on the database itself, since make does not look again at the date of a file that a rule without
+# a recipe stands for, and once left a DEF of an earlier run beside a new netlist
+$(FINAL_DIR)/$(TOP).def: $(FLOW_DIR)/final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_DIR)/final.def $@
 
-$(FINAL_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
+$(FINAL_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_DIR)/final.v $@
 
 $(FINAL_DIR)/$(TOP).sdc: constraints/func.sdc
 	@mkdir -p $(@D)
