@@ -134,13 +134,20 @@ for {set index 1} {$index < [llength $straps] - 1} {incr index 2} {
   for {set band 0} {$band < $bands} {incr band} {
     set bottom [expr {round(($band_first + $band * $bridge_pitch) * $dbu)}]
     set top [expr {$bottom + round($bridge_width * $dbu)}]
-    foreach pad $under {
-      lassign $pad - y0 - y1
-      if {$y0 < $bottom && $y1 > $bottom - $m8_spacing} {
-        set bottom [expr {min($bottom, $y0)}]
-      }
-      if {$y1 > $top && $y0 < $top + $m8_spacing} {
-        set top [expr {max($top, $y1)}]
+    # a moved edge can come near the next pad, so repeat until no edge moves
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach pad $under {
+        lassign $pad - y0 - y1
+        if {$y0 < $bottom && $y1 > $bottom - $m8_spacing} {
+          set bottom $y0
+          set moved 1
+        }
+        if {$y1 > $top && $y0 < $top + $m8_spacing} {
+          set top $y1
+          set moved 1
+        }
       }
     }
     odb::dbSBox_create [dict get $bridge_wires $net] $m8 $left $bottom $right $top STRIPE

@@ -59,5 +59,5 @@ reason = "the commit request, its acknowledge and the clk reset flag are levels 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.commit_set"]
-to = ["u_ctrl.active", "u_ctrl.tile_params"]
+to = ["u_ctrl.active"]
 reason = "the commit set changes only in a commit, which is refused while the request or the synchronized acknowledge is high, so it is stable whenever the synchronized request that enables its copy is high"
