@@ -63,6 +63,7 @@ $(FLOW_DIR)/place_global.sha: $(FLOW_DIR)/pdn.odb FORCE
 
 $(FLOW_DIR)/place_global.odb: $(FLOW_DIR)/place_global.sha
 	$(LAYPNR) flow/place_global.tcl > $(FLOW_LOGS)/place_global.log 2>&1 || { tail -30 $(FLOW_LOGS)/place_global.log; exit 1; }
+	@! grep -E "STA-036[0-9]|not found" $(FLOW_LOGS)/place_global.log || { echo "place_global: a constraint matches nothing"; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/scan_stitch.sha: $(FLOW_DIR)/place_global.odb FORCE
 	$(call stamp,$@,laypnr,$(FLOW_DIR)/place_global.odb flow/settings.tcl flow/scan_stitch.tcl)
