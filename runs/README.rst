@@ -5,20 +5,68 @@ Each run that decided something about the layout has a record in this folder. Th
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 56
+   :widths: 17 13 10 10 10 10 10 10 10
 
    * - Record
      - Stage reached
+     - Setup WNS at SS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Global-route overflow
+     - DRC markers
+     - Area (um2)
      - Outcome
    * - :doc:`first_placement`
      - detailed placement
-     - Full RTL placed on the trial outline of 368 x 92 um at 0.511 utilization. Setup WNS -59.0 ps inside the engine's twiddle multipliers, 16 scan chains stitched, floorplan check and early sign-off passed.
+     - -59.0
+     - -262.5
+     - +15.2
+     - not routed
+     - not run
+     - 0.511 of the core
+     - twiddle multipliers miss the clock through full-adder ripples
    * - :doc:`full_adder_cell`
      - detailed placement
-     - ``FAx1`` barred in synthesis and layout. Setup WNS from -59.0 to -2.8 ps for 12% more standard-cell area, utilization 0.530.
+     - -2.8
+     - -2.8
+     - +15.4
+     - not routed
+     - not run
+     - 0.530 of the core
+     - ``FAx1`` barred; kept
    * - :doc:`first_route`
-     - GDS and hand-off views
-     - Clock tree, routing and fill on the placed database of ``full_adder_cell``. Setup WNS +25.7 ps at SS, hold WNS +9.9 ps at FF, TNS 0, no global routing overflow, 0 router violations, area 18,140 um2 (54%). Sign-off passes the layout, timing, power and IR checks (1.21% drop), and fails drc on ``M7.W.2`` in the power grid's via stacks.
+     - GDS and views
+     - +25.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 1,368 (``M7.W.2``)
+     - 18,140
+     - power-grid via stacks too wide for M7
    * - :doc:`power_grid`
      - GDS
-     - M8 bridges between facing M9 straps of one net, and via stacks four cuts wide. Sign-off IR drop from 1.03% and 1.21% to 0.77% and 0.76% (VDD, VSS), drc passes where ``M7.W.2`` failed, and the stacks close 20.2 um of M3, M5 and M7 in place of 70.4 um.
+     - +29.3
+     - 0
+     - +26.5 (SS)
+     - 0
+     - 0 (two samples)
+     - 18,140
+     - M8 bridges and four-cut stacks; kept
+   * - :doc:`size`
+     - synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not run
+     - 5,814 and 4,683 of cells
+     - 64 and 32 points compared; 64 kept
+   * - :doc:`frozen_signoff`
+     - sign-off
+     - see record
+     - 0
+     - see record
+     - 0
+     - see record
+     - 18,010
+     - frozen outline of 354.24 x 88.56 um through the whole sign-off
