@@ -125,3 +125,15 @@ A chain fails if its output is unknown after the flush, if the pattern does not 
 All 16 chains pass, with 7,581 flip-flops in all, and every length equals the stitched count. Every chain with an odd length inverts and no other does, so no inverter lies in any chain. ``make scan-fault`` ties low the scan input of the 2,500th scan flip-flop of the netlist, in a copy, and the check fails on chain 5, whose pattern never reaches ``scan_out``.
 
 The simulation has no delays. A zero-delay race between two flip-flops on different branches of the clock would drop or add a flip-flop in the simulated length, which the comparison with the stitched count would show. Hold timing of the chains is left to the sign-off timing in the shift mode.
+
+Testbench and mutants
+---------------------
+
+The top-level testbench (``tb/rubicon_rot_tb.sv``) checks every output beat and every ring word at the ports against the reference model's vectors. Its ten runs take about 5 seconds together in Verilator. The two ``both_resets`` runs start from random register values; the design's own assertions are held off until the reset has reached the design, because they would otherwise judge that random state. The workload run requires every interval between output tile starts to equal ``3 N^2 - 14 + 2 L``, which also catches a sequencer that loses one cycle per tile without changing any data.
+
+In the sign-off mutant check 30 of 30 mutants over all modules and 19 of 20 in control logic are caught. The survivor sticks bit 2 of the engine's command-queue write count at 0. The low two bits, which address the queue, are unchanged, and bit 2 feeds only the comparison that keeps the engine's clock gate open. At most three lines are in the engine at once, so while any line is in flight the low bits of the read and write counts already differ, and when the engine is empty both counts are a multiple of 32, so bit 2 is 0 in both. The comparison therefore gives the same result in every reachable state, and no test at the ports can see the mutant. Two further draws (``--seed 2`` and ``--seed 3``) left ten survivors of the same kinds: equal copies of a register, registers cleared before they are read, and clock gates or SRAM enables that act only while idle.
+
+Checks of the flow
+------------------
+
+Global placement stops when an endpoint is not timed (the scan inputs of the chains, which are stitched after this stage, aside), when an SRAM lies outside the die or on another, or when a name in the constraints matches nothing. The first two were seen to fail on a copy of the constraints without ``ring_clk`` (535 untimed endpoints) and on two SRAMs moved onto each other. The power-grid stage stops when a via of the grid could not be made or a supply net is not in one piece. ``make check_floorplan`` holds the placed layout to the floorplan and scan targets (utilization, SRAM orientation and south edge, buffer channels, keep-outs, pin sides, signal layers, chains), and ``make check_floorplan_test`` shows it failing on a committed bad layout with every expected complaint.
