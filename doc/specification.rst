@@ -191,7 +191,7 @@ With ``L`` = 169 the tile period is 12,612 cycles (3 x 4,096 - 14 + 2 x 169), or
 Floorplan
 ---------
 
-The block is a 4:1 rectangle with the core equal to the die. It lies between the image aligner to the north and the defect comparator to the south, with the ring entering from the channel to the west and leaving to the east. The eight SRAMs stand upright (N or FN, so their M4 pins stay horizontal) and flush with the south edge. The two SRAMs of a buffer face each other across a 10 um channel that holds the buffer's address generator, read capture and write word, and the buffers on each side of the engine stand back to back.
+The block is a 4:1 rectangle with the core equal to the die. It lies between the image aligner to the north and the defect comparator to the south, with the ring entering from the channel to the west and leaving to the east. The eight SRAMs stand upright (N or FN, so their M4 pins stay horizontal) and flush with the south edge, which leaves a strip of 4.56 um along the north edge. The two SRAMs of a buffer face each other across a 10 um channel that holds the buffer's address generator, read capture and write word, and the buffers on each side of the engine stand back to back.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ The block is a 4:1 rectangle with the core equal to the die. It lies between the
    * - Item
      - Rule
    * - outline
-     - (synthesized cell area + 11,236 um\ :sup:`2` of SRAMs) / 0.54, at 4:1; trial 368 x 92 um
+     - (synthesized cell area + 11,236 um\ :sup:`2` of SRAMs) / 0.54, at 4:1. At RTL freeze the synthesized standard-cell area was 5,688 um\ :sup:`2`, which fixed the outline at 354.24 x 88.56 um (328 rows), core equal to die. The trial outline before the freeze was 368 x 92 um
    * - west to east
      - ring entry, ``IN_A``, ``IN_B``, I/O column (input unit north, output unit south, controller, ring node), engine, ``INT_1``, ``INT_2``, ring exit
    * - buffer width
