@@ -94,7 +94,7 @@ Further figures of the third attempt, from its report:
 
 The project's own checks on the same layout: the threshold-voltage mix is 70.4% RVT, 21.8% LVT and 7.8% SLVT of 43,569 functional cells (``make vt-mix``); ``clk`` has 41.9 ps of skew and 277.9 ps of mean insertion at SS, with the SRAM clock pins 64.0 ps ahead of the registers (``make clock-report``); the line latency is 169 cycles on every line of every pass; the four-state check finds no unknown control output after reset; all 16 scan chains shift intact; and the equivalence checker proves the routed netlist equal to the RTL (``make equivalence-final``).
 
-Hold repair after the clock tree inserted 310 hold buffers (3 in a first pass and 307 in a second), and the worst hold endpoints before repair were scan inputs, such as ``u_buf_in_a.capture[9]/SI`` at -53.8 ps. The SRAM inputs needed none beyond those, because the SRAM clock pins hang on an earlier branch of the tree.
+Hold repair after the clock tree inserted 310 hold buffers (3 in a first pass and 307 in a second), and the worst hold endpoints before repair were scan inputs, such as ``u_buf_in_a.capture[9]/SI`` at -53.8 ps.
 
 Recovery of threshold voltages was not needed: RVT is already 70.4% of the cells against the target of at least 30%, and SLVT 7.8% against at most 35%, with setup and hold met. No recovery stage ran, and the delivered database is this one.
 
