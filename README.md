@@ -25,7 +25,7 @@ The SRAM has a typical timing view only, so every figure that depends on its tim
 
 ## Status
 
-The RTL is frozen. Its synthesized standard-cell area was 5,688 um2, and with 11,236 um2 of SRAMs at 54% and 4:1 that fixed the outline at 354.24 x 88.56 um (328 rows). The sign-off verdict and any open item are in [runs/frozen_signoff.rst](runs/frozen_signoff.rst) and `signoff/pending`.
+The RTL is frozen. Its synthesized standard-cell area was 5,688 um2, and with 11,236 um2 of SRAMs at 54% and 4:1 that fixed the outline at 354.24 x 88.56 um (328 rows). The whole sign-off of that layout ends in SIGNOFF PASS ([runs/frozen_signoff.rst](runs/frozen_signoff.rst)), and the project's own checks pass on it. One row stays in `signoff/pending`: the locked limits plan 100,000 cells where the statement of work plans about 50,000, so the size check is judged against the larger figure.
 
 Known weaknesses, none of which fails a check:
 
