@@ -6,7 +6,7 @@ Rubicon-ROT is one channel of the image registration stage of a reticle-inspecti
 
 ## Targets and results
 
-Figures are from the sign-off run of the frozen outline recorded in [runs/frozen_signoff.rst](runs/frozen_signoff.rst) and `runs/signoff.csv`, on the commit that holds this README, unless the row names another source.
+Figures are from the whole sign-off run of the frozen outline on commit c5dfad0, recorded in [runs/frozen_signoff.rst](runs/frozen_signoff.rst) and `runs/signoff.csv`, unless the row names another source. No design input has changed since that commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Known weaknesses, none of which fails a check:
 
 ## Building and testing
 
-The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist. It takes about 12 minutes on 15 cores.
+The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist. It took 6 minutes 41 seconds on a clean checkout on 15 cores.
 
 `make signoff` rebuilds everything from the RTL to GDS and the hand-off views, runs the whole sign-off and then the project's own checks. `make final gds views` builds the layout alone (about 5 minutes on 8 threads).
 
