@@ -92,6 +92,8 @@ Further figures of the third attempt, from its report:
    * - mutants caught, all and control
      - 30 of 30 and 19 of 20
 
+``make signoff`` on commit ea3ac77, with no design input changed, found every stage up to date, ran the whole sign-off again and then the project's own checks. It ended in ``SIGNOFF PASS rubicon_rot: 29 passed``, the record check now comparing the figures with ``runs/signoff.csv``, in 22 minutes 56 seconds.
+
 The project's own checks on the same layout: the threshold-voltage mix is 70.4% RVT, 21.8% LVT and 7.8% SLVT of 43,569 functional cells (``make vt-mix``); ``clk`` has 41.9 ps of skew and 277.9 ps of mean insertion at SS, with the SRAM clock pins 64.0 ps ahead of the registers (``make clock-report``); the line latency is 169 cycles on every line of every pass; the four-state check finds no unknown control output after reset; all 16 scan chains shift intact; and the equivalence checker proves the routed netlist equal to the RTL (``make equivalence-final``).
 
 Hold repair after the clock tree inserted 310 hold buffers (3 in a first pass and 307 in a second), and the worst hold endpoints before repair were scan inputs, such as ``u_buf_in_a.capture[9]/SI`` at -53.8 ps.
