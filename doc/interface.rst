@@ -200,7 +200,7 @@ All writes go to the shadow set, and reads of ``COEF1`` to ``MARGIN`` return the
      - ``TRANS1``
      - RW
      - 0
-     - Translation of pass 1 in pixels, signed, 8 fraction bits
+     - Translation of pass 1 in pixels, signed, 8 fraction bits. Bits 13:0 are held, and bits 15:14 read as copies of bit 13
    * - 0x04
      - ``TRANS2``
      - RW
@@ -230,6 +230,8 @@ All writes go to the shadow set, and reads of ``COEF1`` to ``MARGIN`` return the
 Reads of other addresses return 0 and writes to them are ignored; the word is still marked done.
 
 A pass shears each line by ``s = coef * (line - 31.5) + trans`` pixels, where ``line`` is the row index in passes 1 and 3 and the column index in pass 2. A positive shift moves the content toward higher indices along the line. To rotate by an angle ``a`` about the tile centre, write ``COEF1 = COEF3 = -tan(a/2)`` and ``COEF2 = sin(a)``.
+
+The shift is applied modulo 64 pixels, so a translation register holds only the 14 bits that reach it: 6 integer bits and 8 fraction bits. Writes to bits 15:14 are ignored, and a read returns bit 13 in their place. A translation from -32 to +31.996 pixels therefore reads back as written, and any other value reads back as the value modulo 64 pixels in that range (0x4000 reads 0x0000, and 0x2000 reads 0xE000). The shear is unchanged by this, since ``trans`` and ``trans`` plus 64 pixels give the same line.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~

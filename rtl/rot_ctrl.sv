@@ -223,7 +223,7 @@ module rot_ctrl
   logic [1:0]            next_source;
   logic [1:0]            next_dest;
   logic [COEF_BITS-1:0]  next_coef;
-  logic [TRANS_BITS-1:0] next_trans;
+  logic [SHIFT_BITS-1:0] next_trans;
 
   always_comb begin
     case (next_pass)

@@ -68,7 +68,7 @@ module rot_engine
     .rst         (rst),
     .cmd_valid   (in_valid & in_first),
     .cmd_coef    (in_cmd.coef),
-    .cmd_trans   (in_cmd.trans[SHIFT_BITS-1:0]),
+    .cmd_trans   (in_cmd.trans),
     .cmd_line    (in_cmd.line),
     .out_nyquist (phase_nyquist),
     .out_cosine  (phase_cosine),

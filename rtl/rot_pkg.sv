@@ -35,7 +35,8 @@ package rot_pkg;
   localparam int TRANS_BITS = 16;
   localparam int TRANS_FRACTION = 8;
 
-  // line shift in pixels with 8 fraction bits, kept modulo POINTS pixels
+  // line shift in pixels with 8 fraction bits, kept modulo POINTS pixels; a translation is held to the same
+  // width, since only these bits reach the shift
   localparam int SHIFT_BITS = LOG2_POINTS + TRANS_FRACTION;
 
   // phase and tables
@@ -52,7 +53,7 @@ package rot_pkg;
   // parameter set of one tile
   typedef struct packed {
     logic [2:0][COEF_BITS-1:0] coef;
-    logic [2:0][TRANS_BITS-1:0] trans;
+    logic [2:0][SHIFT_BITS-1:0] trans;
     logic [MARGIN_BITS-1:0] margin;
   } param_set_t;
 
@@ -63,7 +64,7 @@ package rot_pkg;
     logic [1:0] dest;
     logic last;
     logic [COEF_BITS-1:0] coef;
-    logic [TRANS_BITS-1:0] trans;
+    logic [SHIFT_BITS-1:0] trans;
   } line_cmd_t;
 
 endpackage

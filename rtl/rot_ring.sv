@@ -120,9 +120,9 @@ module rot_ring
         ADDR_COEF1: shadow.coef[0] <= data;
         ADDR_COEF2: shadow.coef[1] <= data;
         ADDR_COEF3: shadow.coef[2] <= data;
-        ADDR_TRANS1: shadow.trans[0] <= data;
-        ADDR_TRANS2: shadow.trans[1] <= data;
-        ADDR_TRANS3: shadow.trans[2] <= data;
+        ADDR_TRANS1: shadow.trans[0] <= data[SHIFT_BITS-1:0];
+        ADDR_TRANS2: shadow.trans[1] <= data[SHIFT_BITS-1:0];
+        ADDR_TRANS3: shadow.trans[2] <= data[SHIFT_BITS-1:0];
         default: shadow.margin <= margin_value;
       endcase
     end
@@ -156,17 +156,24 @@ module rot_ring
     end
   end
 
-  // register reads
+  // register reads; a translation reads back sign-extended from the bits that it holds
   logic [15:0] read_data;
+  logic [2:0][15:0] trans_read;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      trans_read[i] = {{(16 - SHIFT_BITS){shadow.trans[i][SHIFT_BITS-1]}}, shadow.trans[i]};
+    end
+  end
 
   always_comb begin
     case (address)
       ADDR_COEF1: read_data = shadow.coef[0];
       ADDR_COEF2: read_data = shadow.coef[1];
       ADDR_COEF3: read_data = shadow.coef[2];
-      ADDR_TRANS1: read_data = shadow.trans[0];
-      ADDR_TRANS2: read_data = shadow.trans[1];
-      ADDR_TRANS3: read_data = shadow.trans[2];
+      ADDR_TRANS1: read_data = trans_read[0];
+      ADDR_TRANS2: read_data = trans_read[1];
+      ADDR_TRANS3: read_data = trans_read[2];
       ADDR_MARGIN: read_data = 16'(shadow.margin);
       ADDR_STATUS: read_data = {13'd0, refused, flag_sync, commit_busy};
       default: read_data = 16'd0;

@@ -30,12 +30,17 @@ module rubicon_rot_tb;
 
   // registers
   localparam int REGISTERS = 7;
+  localparam int ADDRESS_TRANS1 = 3;
   localparam int ADDRESS_MARGIN = 6;
   localparam int ADDRESS_COMMIT = 7;
   localparam int ADDRESS_STATUS = 8;
   localparam logic [15:0] STATUS_PENDING = 16'h0001;
   localparam logic [15:0] STATUS_CLK_RESET = 16'h0002;
   localparam logic [15:0] STATUS_REFUSED = 16'h0004;
+
+  // bits that a translation register holds
+  // kept at module level, since a local parameter inside read_back gave wrong read-back values in both simulators
+  localparam int HELD_BITS = $clog2(N) + 8;
 
   // clocks and resets
   localparam real RING_PERIOD = 4.0;
@@ -197,9 +202,19 @@ module rubicon_rot_tb;
     return value > MARGIN_LIMIT ? 16'(MARGIN_LIMIT) : value;
   endfunction
 
+  // what a register reads back after a write: the margin is clamped, and a translation holds only the bits of the
+  // shift (log2 N integer and 8 fraction bits) and reads back sign-extended from them
+  function automatic logic [15:0] read_back(int index, logic [15:0] value);
+    logic [15:0] held;
+
+    if (index == ADDRESS_MARGIN) return clamp_margin(value);
+    if (index < ADDRESS_TRANS1 || index > ADDRESS_TRANS1 + 2) return value;
+    held = value & 16'((1 << HELD_BITS) - 1);
+    return held[HELD_BITS-1] ? (held | ~16'((1 << HELD_BITS) - 1)) : held;
+  endfunction
+
   function automatic logic [15:0] register_of_set(int set, int index);
-    logic [15:0] value = set_values[set * REGISTERS + index];
-    return index == ADDRESS_MARGIN ? clamp_margin(value) : value;
+    return read_back(index, set_values[set * REGISTERS + index]);
   endfunction
 
   function automatic logic [15:0] reset_value(int index);
@@ -569,7 +584,7 @@ module rubicon_rot_tb;
   endfunction
 
   function automatic void model_write(int address, logic [15:0] value);
-    if (address < REGISTERS) shadow_model[address] = address == ADDRESS_MARGIN ? clamp_margin(value) : value;
+    if (address < REGISTERS) shadow_model[address] = read_back(address, value);
   endfunction
 
   function automatic void model_reset();
@@ -937,6 +952,7 @@ module rubicon_rot_tb;
     logic [31:0] reply;
     int outcome;
     int margins [] = '{9, 15, 16'h0010, 16'h8000, 16'hffff};
+    logic [15:0] translations [] = '{16'h4000, 16'hc000, 16'h2000, 16'hdfff, 16'h1fff, 16'h8000, 16'h7fff, 16'hffff, 16'h3f80};
     bit third_tile = 1'b0;
 
     step = "reset values";
@@ -949,12 +965,19 @@ module rubicon_rot_tb;
     for (int index = 0; index < ADDRESS_MARGIN; index++) begin
       ring_write(index, 16'h5a00 + index);
       ring_write(index, 16'ha5f0 ^ index);
-      expect_register(index, 16'ha5f0 ^ index, "written");
+      expect_register(index, read_back(index, 16'ha5f0 ^ index), "written");
     end
     for (int index = 0; index < ADDRESS_MARGIN; index++) begin
       ring_write(index, 16'h8000 >> index);
-      expect_register(index, 16'h8000 >> index, "written");
+      expect_register(index, read_back(index, 16'h8000 >> index), "written");
     end
+    // a translation's bits above the shift are ignored on a write and read back as its sign
+    foreach (translations[index]) begin
+      ring_write(ADDRESS_TRANS1 + index % 3, translations[index]);
+      expect_register(ADDRESS_TRANS1 + index % 3, read_back(ADDRESS_TRANS1, translations[index]),
+                      $sformatf("TRANS%0d written with %04x", index % 3 + 1, translations[index]));
+    end
+    for (int index = 0; index < ADDRESS_MARGIN; index++) ring_write(index, 16'h8000 >> index);
     for (int margin = 0; margin <= MARGIN_LIMIT; margin++) begin
       ring_write(ADDRESS_MARGIN, margin);
       expect_register(ADDRESS_MARGIN, 16'(margin), "MARGIN");
@@ -981,7 +1004,7 @@ module rubicon_rot_tb;
       if (outcome != RING_FORWARDED) report_error("a done write was not forwarded unchanged");
     end
     expect_status(STATUS_CLK_RESET);
-    for (int index = 0; index < ADDRESS_MARGIN; index++) expect_register(index, 16'h8000 >> index, "after words for other channels");
+    for (int index = 0; index < ADDRESS_MARGIN; index++) expect_register(index, read_back(index, 16'h8000 >> index), "after words for other channels");
 
     // back-to-back words, checked by the monitor
     ring_traffic_percent = 100;

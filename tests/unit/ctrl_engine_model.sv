@@ -40,7 +40,7 @@ module rot_engine
 
   function automatic int line_shift(input line_cmd_t cmd);
     int shift;
-    shift = $signed(cmd.trans[15:8]) + $signed(cmd.coef[15:8]) * int'(cmd.line);
+    shift = $signed(cmd.trans[SHIFT_BITS-1:TRANS_FRACTION]) + $signed(cmd.coef[15:8]) * int'(cmd.line);
     return ((shift % POINTS) + POINTS) % POINTS;
   endfunction
 

@@ -118,10 +118,15 @@ module ring_tb;
   int          cycle = 0;
   logic [31:0] responses [$];
 
+  // a translation holds the shift's bits and reads back sign-extended from them
+  function automatic logic [15:0] trans_word(input logic [SHIFT_BITS-1:0] held);
+    return {{(16 - SHIFT_BITS){held[SHIFT_BITS-1]}}, held};
+  endfunction
+
   function automatic logic [15:0] model_read(input logic [7:0] address, input logic busy);
     case (address)
       8'h00, 8'h01, 8'h02: return m_shadow.coef[address];
-      8'h03, 8'h04, 8'h05: return m_shadow.trans[address - 8'h03];
+      8'h03, 8'h04, 8'h05: return trans_word(m_shadow.trans[address - 8'h03]);
       8'h06: return 16'(m_shadow.margin);
       8'h08: return {13'd0, m_refused, m_flag_pipe[1], busy};
       default: return 16'd0;
@@ -178,7 +183,7 @@ module ring_tb;
       end else if (address <= 8'h02) begin
         next_shadow.coef[address] = data;
       end else if (address <= 8'h05) begin
-        next_shadow.trans[address - 8'h03] = data;
+        next_shadow.trans[address - 8'h03] = data[SHIFT_BITS-1:0];
       end else if (address == ADDR_MARGIN) begin
         next_shadow.margin = (data > 16'(MARGIN_MAX)) ? MARGIN_BITS'(MARGIN_MAX) : MARGIN_BITS'(data);
       end
@@ -304,7 +309,8 @@ module ring_tb;
   task automatic write_set(input param_set_t value);
     for (int i = 0; i < 3; i++) begin
       write_reg(ADDR_COEF1 + 8'(i), value.coef[i]);
-      write_reg(ADDR_TRANS1 + 8'(i), value.trans[i]);
+      // the bits above the shift are written as the opposite of the sign, and must be ignored
+      write_reg(ADDR_TRANS1 + 8'(i), trans_word(value.trans[i]) ^ ~16'((1 << SHIFT_BITS) - 1));
     end
     write_reg(ADDR_MARGIN, 16'(value.margin));
   endtask
@@ -312,7 +318,7 @@ module ring_tb;
   task automatic read_set(input param_set_t value);
     for (int i = 0; i < 3; i++) begin
       read_reg(ADDR_COEF1 + 8'(i), value.coef[i]);
-      read_reg(ADDR_TRANS1 + 8'(i), value.trans[i]);
+      read_reg(ADDR_TRANS1 + 8'(i), trans_word(value.trans[i]));
     end
     read_reg(ADDR_MARGIN, 16'(value.margin));
   endtask
@@ -321,7 +327,7 @@ module ring_tb;
     param_set_t value;
     for (int i = 0; i < 3; i++) begin
       value.coef[i] = 16'($urandom);
-      value.trans[i] = 16'($urandom);
+      value.trans[i] = SHIFT_BITS'($urandom);
     end
     value.margin = MARGIN_BITS'($urandom_range(MARGIN_MAX, 0));
     return value;
@@ -402,7 +408,7 @@ module ring_tb;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       for (int i = 0; i < 3; i++) begin
         value.coef[i] = 16'(1) << bit_index;
-        value.trans[i] = ~(16'(1) << bit_index);
+        value.trans[i] = SHIFT_BITS'(~(16'(1) << bit_index));
       end
       write_set(value);
       read_set(value);
@@ -450,7 +456,7 @@ module ring_tb;
     write_reg(ADDR_TRANS1, 16'h1111);
     transact(make_word(5'd0, 1'b1, 1'b1, 1'b0, ADDR_TRANS1, 16'h2222),
              make_word(5'd0, 1'b1, 1'b1, 1'b0, ADDR_TRANS1, 16'h2222), "done write");
-    read_reg(ADDR_TRANS1, 16'h1111);
+    read_reg(ADDR_TRANS1, trans_word(SHIFT_BITS'(16'h1111)));
     transact(make_word(5'd0, 1'b1, 1'b1, 1'b0, ADDR_COMMIT, 16'h0000),
              make_word(5'd0, 1'b1, 1'b1, 1'b0, ADDR_COMMIT, 16'h0000), "done commit");
     check(!commit_req, "done commit raised the request");
@@ -467,7 +473,8 @@ module ring_tb;
       issue(make_word(5'd0, 1'b1, 1'b0, 1'b0, 8'(i % 6), value));
       expected.push_back(make_word(5'd0, 1'b1, 1'b1, 1'b0, 8'(i % 6), value));
       issue(make_word(5'd0, 1'b0, 1'b0, 1'b0, 8'(i % 6), 16'h0000));
-      expected.push_back(make_word(5'd0, 1'b0, 1'b1, 1'b0, 8'(i % 6), value));
+      expected.push_back(make_word(5'd0, 1'b0, 1'b1, 1'b0, 8'(i % 6),
+                                   (i % 6) >= 3 ? trans_word(value[SHIFT_BITS-1:0]) : value));
       issue(make_word(5'd2, 1'b0, 1'b0, 1'b0, 8'(i % 6), value));
       expected.push_back(make_word(5'd1, 1'b0, 1'b0, 1'b0, 8'(i % 6), value));
     end
