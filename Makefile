@@ -38,5 +38,5 @@ early: place_detail
 # every level from a clean checkout to GDS, the whole sign-off and the project's own checks
 signoff: final gds views
 	$(MAKE) --no-print-directory signoff-full; echo $$? > build/signoff.status
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks scan-sim-final
 	@exit $$(cat build/signoff.status)

@@ -6,7 +6,7 @@ The sign-off run judges the testbench, the netlists and the layout. Three proper
 Line latency
 ------------
 
-The specification, section Data flow, limits the engine line latency ``L`` to 176 cycles. ``L`` is counted from a line's first buffer read to the write of its first result word. The testbench in ``tests/latency`` runs the RTL in Verilator with the behavioural SRAM model and the kit's model of the clock-gate cell. After both resets it streams two tiles of random pixels back to back, with the output always ready and the registers at their reset values.
+The specification, section Data flow, limits the engine line latency ``L`` to 176 cycles. ``L`` is counted from a line's first buffer read to the write of its first result word. The testbench in ``tests/latency`` runs the RTL in the simulator with the behavioural SRAM model and the kit's model of the clock-gate cell. After both resets it streams two tiles of random pixels back to back, with the output always ready and the registers at their reset values.
 
 The testbench watches the pins of both SRAMs of every tile buffer and records two cycles for each line of each pass:
 
@@ -15,7 +15,7 @@ The testbench watches the pins of both SRAMs of every tile buffer and records tw
 
 The source buffer gives the pass (``IN_A`` or ``IN_B`` for pass 1, ``INT_1`` for pass 2, ``INT_2`` for pass 3), and the lines of a pass start in order. Each of the 63 reads after a line start must be ``N / 8`` words further on, so a misread line is reported rather than measured. The input buffers are also written by the input unit and read by the output unit. Writes there count as pass 3 results only after the buffer's 64 pass 1 lines, and the output unit reads from the margin row (4 at reset) on, so it never reads a row 0 word. The run fails if any of the 384 lines was not seen, if any latency is over the limit, or if the tile period, measured between the first reads of pass 1 of the two tiles, is over 12,900 cycles. It prints ``FIGURE line_latency_max`` and ``FIGURE tile_period``.
 
-``make latency`` builds the testbench (about 30 seconds) and runs it (under a second). ``LATENCY_LIMIT`` and ``LATENCY_PERIOD_LIMIT`` change the limits.
+``make latency`` compiles and runs the testbench in about 2 seconds, and ``make latency-verilator`` runs it in Verilator (about 40 seconds with the build). ``LATENCY_LIMIT`` and ``LATENCY_PERIOD_LIMIT`` change the limits.
 
 .. list-table:: Line latency on the RTL
    :header-rows: 1
@@ -91,17 +91,19 @@ Both ran on the same RTL, with the netlist synthesized from it (36,259 cells). F
 Scan shift
 ----------
 
-The chains are stitched after the first global placement, so this check runs on the netlist written after detailed placement (``build/flow/place_detail.v``), which must be newer than the stitched database. The number of flip-flops that the stitch reports for each chain is taken from its log. The simulation uses the kit's cell models with their timing blocks off, and the behavioural SRAM model, with ``scan_en`` high.
+The check runs on two netlists. ``make scan-sim``, which is part of ``make checks`` and CI, shifts through the netlist written after detailed placement (``build/flow/place_detail.v``), which must be newer than the stitched database. ``make signoff`` also runs ``make scan-sim-final`` on the final netlist of the delivered database (``build/flow/final/rubicon_rot.v``, set by ``CHECKS_FINAL_NETLIST``), after the clock tree and hold repair. Hold repair puts buffers and inverters on the scan inputs, so a chain's inversion in the final netlist can differ from the stitched one.
 
-Both clocks run at 100 MHz (10 ns), one at a time. Chains 0 to 14 are shifted with ``clk`` alone and chain 15 with ``ring_clk`` alone. For each clock, the chains of the other clock are loaded first. Then 1,024 zeros flush the chains of this clock, and a random pattern of 1,280 bits is shifted in, starting with a 1. For each chain the check takes:
+Before each simulation ``scripts/scan_chains.py`` traces every chain in the netlist, from ``scan_in[i]`` through buffers and inverters to the ``SI`` pin of a scan flip-flop, from its ``QN`` to the next ``SI``, and on to ``scan_out[i]``. It writes the number of flip-flops and the inversion of each chain as plusargs (``+length0=489 +inverted0=1``). The tracer fails when a net leads to no scan input or to more than one, when it meets a cell without a model or a single-input cell that is not a plain buffer or inverter, on a loop, when a chain ends on another port or is missing, and when a scan flip-flop is on no chain. On the placed netlist the traced lengths must also equal the counts in the stitch log.
+
+The simulation uses the kit's cell models with their timing blocks off, and the behavioural SRAM model, with ``scan_en`` high. Both clocks run at 100 MHz (10 ns), one at a time. Chains 0 to 14 are shifted with ``clk`` alone and chain 15 with ``ring_clk`` alone. For each clock, the chains of the other clock are loaded first. Then 1,024 zeros flush the chains of this clock, and a random pattern of 1,280 bits is shifted in, starting with a 1. For each chain the testbench measures:
 
 * the inversion, from the output level after the flush,
 * the length, from the cycle at which the leading 1 reaches ``scan_out``,
 * the pattern, which must come out bit for bit, inverted where the chain inverts.
 
-A chain fails if its output is unknown after the flush, if the pattern does not arrive within 1,024 cycles or comes out changed, if its length differs from the stitched count, or if its output moves while only the other clock runs. ``make scan-sim`` takes about 2 seconds.
+A chain fails if its length or inversion is missing from the plusargs or differs from them, if its output is unknown after the flush, if the pattern does not arrive within 1,024 cycles or comes out changed, or if its output moves while only the other clock runs. Each target takes about 4 seconds, of which the trace takes 3.
 
-.. list-table:: Scan chains of the stitched netlist
+.. list-table:: Scan chains, the same in the placed and the final netlist
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -109,27 +111,68 @@ A chain fails if its output is unknown after the flush, if the pattern does not 
      - Clock
      - Length
      - Inverted
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``clk``
-     - 487
+     - 489
      - yes
-   * - 1, 3, 5, 7, 9, 11, 13, 14
+   * - 2, 4, 6, 8, 10, 12, 14
      - ``clk``
-     - 488
+     - 490
      - no
    * - 15
      - ``ring_clk``
      - 268
      - no
 
-All 16 chains pass, with 7,581 flip-flops in all, and every length equals the stitched count. Every chain with an odd length inverts and no other does, so no inverter lies in any chain. ``make scan-fault`` ties low the scan input of the 2,500th scan flip-flop of the netlist, in a copy, and the check fails on chain 5, whose pattern never reaches ``scan_out``.
+All 16 chains pass on both netlists, with 7,610 flip-flops in all, and every traced length equals the stitched count. The chains of the placed netlist hold 38 buffers and no inverter. Those of the final netlist hold 672 buffers and 130 inverters, an even number on every chain, so every chain with an odd length inverts and no other does.
 
-The simulation has no delays. A zero-delay race between two flip-flops on different branches of the clock would drop or add a flip-flop in the simulated length, which the comparison with the stitched count would show. Hold timing of the chains is left to the sign-off timing in the shift mode.
+Three fault targets plant a break in a copy of a netlist. ``make checks-faults`` runs ``scan-fault``, and the other two need the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - Fault
+     - Failure
+   * - ``scan-fault``
+     - the 2,500th ``SI`` pin of the placed netlist tied low
+     - the trace stops on chain 4
+   * - ``scan-trace-fault``
+     - the same on the final netlist, and a flip-flop skipped (below)
+     - the trace stops on chain 4, and a net of chain 7 reaches two scan inputs
+   * - ``scan-final-fault``
+     - in the final netlist, the ``SI`` of the 302nd flip-flop of chain 7 moved to the net that feeds the 301st, which is skipped, and the copy simulated with the plusargs of the original
+     - chain 7 is 488 flip-flops long in simulation, 489 expected, and does not invert
+
+The simulation has no delays. A zero-delay race between two flip-flops on different branches of the clock would drop or add a flip-flop in the simulated length, which the comparison with the traced length would show. Hold timing of the chains is left to the sign-off timing in the shift mode.
 
 Testbench and mutants
 ---------------------
 
-The top-level testbench (``tb/rubicon_rot_tb.sv``) checks every output beat and every ring word at the ports against the reference model's vectors. Its ten runs take about 5 seconds together in Verilator. The two ``both_resets`` runs start from random register values; the design's own assertions are held off until the reset has reached the design, because they would otherwise judge that random state. The workload run requires every interval between output tile starts to equal ``3 N^2 - 14 + 2 L``, which also catches a sequencer that loses one cycle per tile without changing any data.
+The top-level testbench (``tb/rubicon_rot_tb.sv``) checks every output beat and every ring word at the ports against the reference model's vectors. ``make bench`` runs its ten runs in the simulator in about 25 seconds, and ``make bench-p32`` runs them at ``POINTS`` = 32. ``make bench-verilator`` runs them in Verilator, as sign-off does. The two ``both_resets`` runs start from random register values; the design's own assertions are held off until the reset has reached the design, because they would otherwise judge that random state. The workload run requires every interval between output tile starts to equal ``3 N^2 - 14 + 2 L``, which also catches a sequencer that loses one cycle per tile without changing any data.
+
+The unit benches in ``tests/unit`` run in the simulator, each target after its Verilator lint. ``make engine-unit ENGINE_POINTS=32`` runs the engine benches at 32 points, and every other target runs both sizes. The same runs in Verilator have targets whose names contain ``verilator`` (for example ``fft-unit-verilator`` and ``ctrl-verilator-p64``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Command
+     - Runs
+     - Time
+   * - ``make fft-all``
+     - transforms and multiplier, 4 starts each at both sizes, and 10 bad inputs that must fail
+     - 7 s
+   * - ``make engine-unit``
+     - rotation (4 runs) and engine line (6 runs)
+     - 5 s
+   * - ``make ring-all``
+     - ring node at both sizes
+     - 1 s
+   * - ``make ctrl-unit``
+     - top level with 10 runs at each size, and 12 with the engine model
+     - 85 s with ``-j3``
 
 In the sign-off mutant check 30 of 30 mutants over all modules and 19 of 20 in control logic are caught. The survivor sticks bit 2 of the engine's command-queue write count at 0. The low two bits, which address the queue, are unchanged, and bit 2 feeds only the comparison that keeps the engine's clock gate open. At most three lines are in the engine at once, so while any line is in flight the low bits of the read and write counts already differ, and when the engine is empty both counts are a multiple of 32, so bit 2 is 0 in both. The comparison therefore gives the same result in every reachable state, and no test at the ports can see the mutant. Two further draws (``--seed 2`` and ``--seed 3``) left ten survivors of the same kinds: equal copies of a register, registers cleared before they are read, and clock gates or SRAM enables that act only while idle.
 

@@ -61,7 +61,13 @@ bench_summary = passed=$$(cat $(1) | grep -c '^PASS'); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: bench bench-build bench-p32 bench-clean bench-force
+.PHONY: bench bench-p32 bench-verilator bench-verilator-p32 bench-build bench-clean bench-force
+
+# the project's runs are in the simulator (sim and sim-p32 in tools/sim.mk), and the Verilator build stays
+# runnable because sign-off runs the testbench there
+bench: sim
+
+bench-p32: sim-p32
 
 bench-build: $(BENCH_PROGRAM)
 
@@ -81,12 +87,12 @@ $(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_CASES) tb/ben
 $(BENCH_BUILD)/%.result: $(BENCH_PROGRAM) bench-force
 	@$(call bench_run,$*,$(BENCH_PROGRAM) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_BUILD)/$*.log,$@)
 
-bench: $(BENCH_RUNS:%=$(BENCH_BUILD)/%.result)
+bench-verilator: $(BENCH_RUNS:%=$(BENCH_BUILD)/%.result)
 	@grep -h '^FIGURE' $(BENCH_BUILD)/workload.log 2>/dev/null || true
 	@$(call bench_summary,$^)
 
-bench-p32:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) bench BENCH_POINTS=32 BENCH_BUILD=$(BENCH_BUILD)/p32
+bench-verilator-p32:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) bench-verilator BENCH_POINTS=32 BENCH_BUILD=$(BENCH_BUILD)/p32
 
 bench-clean:
 	rm -rf $(BENCH_BUILD)

@@ -58,6 +58,7 @@ module scan_tb;
 
   int max_length = 1024;
   int expected_length [CHAINS];
+  int expected_inverted [CHAINS];
   int errors = 0;
 
   function automatic void fail(string text);
@@ -138,8 +139,12 @@ module scan_tb;
         return;
       end
     end
-    if (expected_length[chain] > 0 && length[chain] != expected_length[chain]) begin
-      fail($sformatf("chain %0d: %0d flops in simulation, %0d stitched", chain, length[chain], expected_length[chain]));
+    if (length[chain] != expected_length[chain]) begin
+      fail($sformatf("chain %0d: %0d flops in simulation, %0d expected", chain, length[chain], expected_length[chain]));
+    end
+    if (inverted[chain] != expected_inverted[chain]) begin
+      fail($sformatf("chain %0d: %s in simulation, %s expected", chain, inverted[chain] ? "inverting" : "not inverting",
+                     expected_inverted[chain] ? "inverting" : "not inverting"));
     end
   endfunction
 
@@ -173,9 +178,18 @@ module scan_tb;
     automatic int total = 0;
 
     void'($value$plusargs("max_length=%d", max_length));
+    // every chain needs its length and inversion, so that a short list cannot pass unnoticed
     foreach (expected_length[chain]) begin
-      expected_length[chain] = 0;
-      void'($value$plusargs($sformatf("length%0d=%%d", chain), expected_length[chain]));
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected_length[chain])) begin
+        fail($sformatf("chain %0d: no +length%0d given", chain, chain));
+      end else if (expected_length[chain] < 1 || expected_length[chain] > max_length) begin
+        fail($sformatf("chain %0d: length %0d given, outside 1 to %0d", chain, expected_length[chain], max_length));
+      end
+      if (!$value$plusargs($sformatf("inverted%0d=%%d", chain), expected_inverted[chain])) begin
+        fail($sformatf("chain %0d: no +inverted%0d given", chain, chain));
+      end else if (!(expected_inverted[chain] inside {0, 1})) begin
+        fail($sformatf("chain %0d: inverted %0d given, not 0 or 1", chain, expected_inverted[chain]));
+      end
     end
 
     $display("chain     clock  length  inverted");

@@ -15,7 +15,7 @@ CTRL_MODEL_LATENCIES = 162 70
 CTRL_VERILATOR = verilator --timescale 1ns/1ps -j $(CTRL_THREADS)
 CTRL_BUILD_OPTIONS = --binary --timing --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: ctrl-unit ctrl-lint ctrl-p64 ctrl-p32 ctrl-model ctrl-clean
+.PHONY: ctrl-unit ctrl-lint ctrl-p64 ctrl-p32 ctrl-model ctrl-verilator-p64 ctrl-verilator-p32 ctrl-model-verilator ctrl-clean
 .SECONDARY: $(CTRL_BUILD)/p64/rot_pkg.sv $(CTRL_BUILD)/p32/rot_pkg.sv
 
 ctrl-unit: ctrl-lint ctrl-p64 ctrl-p32 ctrl-model
@@ -67,13 +67,28 @@ define ctrl_run
 
 endef
 
-ctrl-p64 ctrl-p32: ctrl-p%: $(CTRL_BUILD)/p%/ctrl_top_tb
+# in the simulator, the design from random register values in the sized runs and from unknown ones with the model
+ctrl_simulate = $(call simulate,ctrl_top_tb,$(1),$(2),$(3)) -Irtl -Itests/cases/p$(4)
+
+ctrl-p64 ctrl-p32: ctrl-p%: $(CTRL_BUILD)/p%/rot_pkg.sv $(CTRL_RTL) $(CTRL_TB)
+	$(foreach test,$(CTRL_TESTS),$(foreach seed,$(CTRL_SEEDS),\
+	  $(call ctrl_run,$(call ctrl_simulate,$(CTRL_BUILD)/sim/p$*,$(seed),random:rubicon_rot,$*),$< $(CTRL_RTL) \
+	    tb/models/fakeram_256x128.sv $(CTRL_TB) -v $(CTRL_KIT_CELLS) +test=$(test) +seed=$(seed),$(CTRL_BUILD)/sim/p$*/$(test)_$(seed).log)))
+
+ctrl-model: $(CTRL_BUILD)/p64/rot_pkg.sv $(CTRL_RTL) $(CTRL_TB) $(CTRL_MODEL)
+	$(foreach latency,$(CTRL_MODEL_LATENCIES),$(foreach test,$(CTRL_TESTS) margins,\
+	  $(call ctrl_run,$(call ctrl_simulate,$(CTRL_BUILD)/sim/model$(latency),1,x,64),-GENGINE_MODEL=1 \
+	    +define+ENGINE_MODEL_LATENCY=$(latency) $< $(filter-out rtl/rot_engine.sv,$(CTRL_RTL)) $(CTRL_MODEL) \
+	    tb/models/fakeram_256x128.sv $(CTRL_TB) -v $(CTRL_KIT_CELLS) +test=$(test) +seed=1,$(CTRL_BUILD)/sim/model$(latency)/$(test).log)))
+
+# the same runs in Verilator
+ctrl-verilator-p64 ctrl-verilator-p32: ctrl-verilator-p%: $(CTRL_BUILD)/p%/ctrl_top_tb
 	$(foreach test,$(CTRL_TESTS),$(foreach seed,$(CTRL_SEEDS),\
 	  $(call ctrl_run,$<,+test=$(test) +seed=$(seed) +verilator+rand+reset+2 +verilator+seed+$(seed),$(<D)/$(test)_$(seed).log)))
 
-ctrl-model: $(CTRL_MODEL_LATENCIES:%=$(CTRL_BUILD)/model%/ctrl_top_tb)
+ctrl-model-verilator: $(CTRL_MODEL_LATENCIES:%=$(CTRL_BUILD)/model%/ctrl_top_tb)
 	$(foreach program,$^,$(foreach test,$(CTRL_TESTS) margins,\
 	  $(call ctrl_run,$(program),+test=$(test) +seed=1,$(dir $(program))$(test).log)))
 
 ctrl-clean:
-	rm -rf $(CTRL_BUILD)/p64 $(CTRL_BUILD)/p32 $(CTRL_BUILD)/model* $(CTRL_BUILD)/waivers.vlt
+	rm -rf $(CTRL_BUILD)/p64 $(CTRL_BUILD)/p32 $(CTRL_BUILD)/model* $(CTRL_BUILD)/sim $(CTRL_BUILD)/waivers.vlt

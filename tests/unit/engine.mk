@@ -22,7 +22,7 @@ VERILATOR_BUILD := --binary --timing --assert -j $(ENGINE_THREADS) --x-assign un
                    -Wno-fatal -Wno-UNUSEDPARAM -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
 RANDOM_START := +verilator+rand+reset+2 +verilator+seed+7
 
-.PHONY: engine-unit engine-lint engine-rotate engine-line
+.PHONY: engine-unit engine-lint engine-rotate engine-line engine-rotate-verilator engine-line-verilator
 
 engine-unit: engine-lint engine-rotate engine-line
 
@@ -58,20 +58,40 @@ $(ENGINE_OUT)/line/Vengine_line_tb: $(ENGINE_OUT)/rot_pkg.sv tests/unit/engine_l
 	$(VERILATOR) $(VERILATOR_BUILD) --Mdir $(@D) --top-module engine_line_tb \
 	  -I$(ENGINE_RTL_DIR) -I$(ENGINE_CASES) $(filter %.sv,$^) -v $(ENGINE_CELLS) > $(@D).build.log
 
-# a run passes on BENCH PASS with no error printed
+# a run passes on BENCH PASS with no error printed: $(call engine_run,command,log)
 define engine_run
-	@$(1) $(2) > $(3) 2>&1 || { tail -n 25 $(3); exit 1; }
-	@grep -qx 'BENCH PASS' $(3) && ! grep -q -e 'BENCH FAIL' -e '%Error' $(3) || { tail -n 25 $(3); exit 1; }
-	@echo "$(notdir $(1)) $(2): $$(grep -B 1 -x 'BENCH PASS' $(3) | head -n 1)"
+	@$(1) > $(2) 2>&1 || { tail -n 25 $(2); exit 1; }
+	@grep -qx 'BENCH PASS' $(2) && ! grep -q -e 'BENCH FAIL' -e '%Error' $(2) || { tail -n 25 $(2); exit 1; }
+	@echo "$(2): $$(grep -B 1 -x 'BENCH PASS' $(2) | head -n 1)"
 
 endef
 
-engine-rotate: $(ENGINE_OUT)/rotate/Vengine_rotate_tb
-	$(call engine_run,$<,+gaps=0,$(ENGINE_OUT)/rotate/gaps0.log)
-	$(foreach seed,$(ENGINE_SEEDS),$(call engine_run,$<,+gaps=1 +seed=$(seed),$(ENGINE_OUT)/rotate/seed$(seed).log))
+# in the simulator, the rotation from unknown register values and the engine from random ones:
+# $(call engine_rotate,seed) and $(call engine_line,seed)
+engine_rotate = $(call simulate,engine_rotate_tb,$(ENGINE_OUT)/sim/rotate,$(1),x) \
+  -I$(ENGINE_RTL_DIR) -I$(ENGINE_CASES) $(ENGINE_OUT)/rot_pkg.sv tests/unit/engine_rotate_tb.sv \
+  $(addprefix $(ENGINE_RTL_DIR)/,$(ROTATE_RTL))
+engine_line = $(call simulate,engine_line_tb,$(ENGINE_OUT)/sim/line,$(1),random:rot_engine) \
+  -I$(ENGINE_RTL_DIR) -I$(ENGINE_CASES) $(ENGINE_OUT)/rot_pkg.sv tests/unit/engine_line_tb.sv \
+  $(addprefix $(ENGINE_RTL_DIR)/,$(ENGINE_RTL)) -v $(ENGINE_CELLS)
 
-engine-line: $(ENGINE_OUT)/line/Vengine_line_tb
-	$(call engine_run,$<,+gaps=0 $(RANDOM_START),$(ENGINE_OUT)/line/gaps0.log)
-	$(call engine_run,$<,+reset=1 $(RANDOM_START),$(ENGINE_OUT)/line/reset.log)
-	$(foreach seed,$(ENGINE_SEEDS),$(call engine_run,$<,+gaps=1 +seed=$(seed) $(RANDOM_START),$(ENGINE_OUT)/line/seed$(seed).log))
-	$(call engine_run,$<,+reset=1 +gaps=1 +seed=9 $(RANDOM_START),$(ENGINE_OUT)/line/reset_seed9.log)
+engine-rotate: $(ENGINE_OUT)/rot_pkg.sv tests/unit/engine_rotate_tb.sv $(addprefix $(ENGINE_RTL_DIR)/,$(ROTATE_RTL))
+	$(call engine_run,$(call engine_rotate,1) +gaps=0,$(ENGINE_OUT)/sim/rotate/gaps0.log)
+	$(foreach seed,$(ENGINE_SEEDS),$(call engine_run,$(call engine_rotate,$(seed)) +gaps=1 +seed=$(seed),$(ENGINE_OUT)/sim/rotate/seed$(seed).log))
+
+engine-line: $(ENGINE_OUT)/rot_pkg.sv tests/unit/engine_line_tb.sv $(addprefix $(ENGINE_RTL_DIR)/,$(ENGINE_RTL))
+	$(call engine_run,$(call engine_line,7) +gaps=0,$(ENGINE_OUT)/sim/line/gaps0.log)
+	$(call engine_run,$(call engine_line,7) +reset=1,$(ENGINE_OUT)/sim/line/reset.log)
+	$(foreach seed,$(ENGINE_SEEDS),$(call engine_run,$(call engine_line,7) +gaps=1 +seed=$(seed),$(ENGINE_OUT)/sim/line/seed$(seed).log))
+	$(call engine_run,$(call engine_line,7) +reset=1 +gaps=1 +seed=9,$(ENGINE_OUT)/sim/line/reset_seed9.log)
+
+# the same runs in Verilator
+engine-rotate-verilator: $(ENGINE_OUT)/rotate/Vengine_rotate_tb
+	$(call engine_run,$< +gaps=0,$(ENGINE_OUT)/rotate/gaps0.log)
+	$(foreach seed,$(ENGINE_SEEDS),$(call engine_run,$< +gaps=1 +seed=$(seed),$(ENGINE_OUT)/rotate/seed$(seed).log))
+
+engine-line-verilator: $(ENGINE_OUT)/line/Vengine_line_tb
+	$(call engine_run,$< +gaps=0 $(RANDOM_START),$(ENGINE_OUT)/line/gaps0.log)
+	$(call engine_run,$< +reset=1 $(RANDOM_START),$(ENGINE_OUT)/line/reset.log)
+	$(foreach seed,$(ENGINE_SEEDS),$(call engine_run,$< +gaps=1 +seed=$(seed) $(RANDOM_START),$(ENGINE_OUT)/line/seed$(seed).log))
+	$(call engine_run,$< +reset=1 +gaps=1 +seed=9 $(RANDOM_START),$(ENGINE_OUT)/line/reset_seed9.log)

@@ -11,7 +11,7 @@ FFT_BENCHES := fwd inv cmul
 FFT_VERILATOR := verilator --timescale 1ns/1ps -j $(FFT_THREADS)
 FFT_VERILATOR_BUILD := $(FFT_VERILATOR) --binary --timing --assert --x-assign unique --x-initial unique
 
-.PHONY: fft-all fft-lint fft-table fft-unit fft-negative fft-clean
+.PHONY: fft-all fft-lint fft-table fft-unit fft-unit-verilator fft-negative fft-clean
 
 fft-all: fft-lint fft-table fft-unit fft-negative
 
@@ -44,21 +44,36 @@ $(FFT_BUILD)/p$(1)/$(2)/fft_$(2)_tb: $(FFT_BUILD)/p$(1)/rot_pkg.sv tests/unit/ff
 endef
 $(foreach size,$(FFT_SIZES),$(foreach bench,$(FFT_BENCHES),$(eval $(call fft_bench_rule,$(size),$(bench)))))
 
-# A run passes on its exit code and a summary with no errors. Every bench runs
-# from zeroed and from random flip-flop contents.
+# module under test of each bench, which the random start fills
+FFT_DUT_fwd := rot_fft_fwd
+FFT_DUT_inv := rot_fft_inv
+FFT_DUT_cmul := rot_cmul
+
+# A run passes on its exit code and a summary with no errors: $(call fft_run,command,log)
 define fft_run
-	$(1) +cases=tests/cases/p$(2) +seed=$(3) +verilator+rand+reset+$(4) +verilator+seed+$(3) \
-	  > $(5) 2>&1 || { tail -n 25 $(5); exit 1; }
-	grep -q ' 0 errors$$' $(5) || { tail -n 25 $(5); exit 1; }
-	grep " errors$$" $(5)
+	$(1) > $(2) 2>&1 || { tail -n 25 $(2); exit 1; }
+	grep -q ' 0 errors$$' $(2) || { tail -n 25 $(2); exit 1; }
+	grep " errors$$" $(2)
 
 endef
 
+# one bench in the simulator: $(call fft_simulate,bench,size,seed,start,work folder,rtl folder,cases)
+fft_simulate = $(call simulate,fft_$(1)_tb,$(5),$(3),$(4)) -I$(6) -Itests/cases/p$(2) $(FFT_BUILD)/p$(2)/rot_pkg.sv \
+  tests/unit/fft_$(1)_tb.sv $(addprefix $(6)/,$(notdir $(FFT_RTL))) +cases=$(7) +seed=$(3)
+
+# Every bench runs from zeroed and from random flip-flop contents.
 fft-unit: $(addprefix fft-unit-p,$(FFT_SIZES))
 
-fft-unit-p%: $(foreach bench,$(FFT_BENCHES),$(FFT_BUILD)/p%/$(bench)/fft_$(bench)_tb)
-	$(foreach bench,$(FFT_BENCHES),$(foreach seed,$(FFT_SEEDS),$(call fft_run,$(FFT_BUILD)/p$*/$(bench)/fft_$(bench)_tb,$*,$(seed),2,$(FFT_BUILD)/p$*/$(bench)/seed$(seed).log)))
-	$(foreach bench,$(FFT_BENCHES),$(call fft_run,$(FFT_BUILD)/p$*/$(bench)/fft_$(bench)_tb,$*,1,0,$(FFT_BUILD)/p$*/$(bench)/zero.log))
+fft-unit-p%: $(FFT_BUILD)/p%/rot_pkg.sv $(FFT_RTL) rtl/rot_sine_table.svh $(FFT_BENCHES:%=tests/unit/fft_%_tb.sv)
+	$(foreach bench,$(FFT_BENCHES),$(foreach seed,$(FFT_SEEDS),$(call fft_run,$(call fft_simulate,$(bench),$*,$(seed),random:$(FFT_DUT_$(bench)),$(FFT_BUILD)/sim/p$*/$(bench),rtl,tests/cases/p$*),$(FFT_BUILD)/sim/p$*/$(bench)/seed$(seed).log)))
+	$(foreach bench,$(FFT_BENCHES),$(call fft_run,$(call fft_simulate,$(bench),$*,1,zero,$(FFT_BUILD)/sim/p$*/$(bench),rtl,tests/cases/p$*),$(FFT_BUILD)/sim/p$*/$(bench)/zero.log))
+
+# the same runs in Verilator
+fft-unit-verilator: $(addprefix fft-unit-verilator-p,$(FFT_SIZES))
+
+fft-unit-verilator-p%: $(foreach bench,$(FFT_BENCHES),$(FFT_BUILD)/p%/$(bench)/fft_$(bench)_tb)
+	$(foreach bench,$(FFT_BENCHES),$(foreach seed,$(FFT_SEEDS),$(call fft_run,$(FFT_BUILD)/p$*/$(bench)/fft_$(bench)_tb +cases=tests/cases/p$* +seed=$(seed) +verilator+rand+reset+2 +verilator+seed+$(seed),$(FFT_BUILD)/p$*/$(bench)/seed$(seed).log)))
+	$(foreach bench,$(FFT_BENCHES),$(call fft_run,$(FFT_BUILD)/p$*/$(bench)/fft_$(bench)_tb +cases=tests/cases/p$* +seed=1 +verilator+rand+reset+0 +verilator+seed+1,$(FFT_BUILD)/p$*/$(bench)/zero.log))
 
 # The benches must fail on a changed vector and on broken arithmetic. Each
 # case changes one line of a copy and checks that the copy differs.
@@ -69,15 +84,12 @@ define fft_mutant
 	cp rtl/*.sv rtl/*.svh $(FFT_BAD)/$(1)/
 	sed -i -E '$(3)' $(FFT_BAD)/$(1)/$(2)
 	! cmp -s rtl/$(2) $(FFT_BAD)/$(1)/$(2)
-	$(FFT_VERILATOR_BUILD) --Mdir $(FFT_BAD)/$(1) -o fft_$(4)_tb --top-module fft_$(4)_tb \
-	  -I$(FFT_BAD)/$(1) -Itests/cases/p64 $(FFT_BUILD)/p64/rot_pkg.sv tests/unit/fft_$(4)_tb.sv \
-	  $(addprefix $(FFT_BAD)/$(1)/,$(notdir $(FFT_RTL))) > $(FFT_BAD)/$(1)/build.log 2>&1
-	$(call fft_expect_failure,$(FFT_BAD)/$(1)/fft_$(4)_tb +cases=tests/cases/p64,$(FFT_BAD)/$(1)/run.log,$(or $(5),ERROR))
+	$(call fft_expect_failure,$(call fft_simulate,$(4),64,1,zero,$(FFT_BAD)/$(1),$(FFT_BAD)/$(1),tests/cases/p64),$(FFT_BAD)/$(1)/run.log,$(or $(5),ERROR))
 
 endef
 
 define fft_expect_failure
-	if $(1) +seed=1 > $(2) 2>&1; then echo "$(2): bench passed on a bad input"; exit 1; fi
+	if $(1) > $(2) 2>&1; then echo "$(2): bench passed on a bad input"; exit 1; fi
 	grep -m 1 '$(3)' $(2)
 
 endef
@@ -86,11 +98,11 @@ define fft_bad_vector
 	rm -rf $(FFT_BAD)/$(1) && cp -r tests/cases/p64 $(FFT_BAD)/$(1)
 	sed -i '$(3)s/^0/f/;t;$(3)s/^./0/' $(FFT_BAD)/$(1)/$(2)
 	! cmp -s tests/cases/p64/$(2) $(FFT_BAD)/$(1)/$(2)
-	$(call fft_expect_failure,$(FFT_BUILD)/p64/$(4)/fft_$(4)_tb +cases=$(FFT_BAD)/$(1),$(FFT_BAD)/$(1)/run.log,ERROR)
+	$(call fft_expect_failure,$(call fft_simulate,$(4),64,1,zero,$(FFT_BAD)/$(1)/work,rtl,$(FFT_BAD)/$(1)),$(FFT_BAD)/$(1)/run.log,ERROR)
 
 endef
 
-fft-negative: $(foreach bench,$(FFT_BENCHES),$(FFT_BUILD)/p64/$(bench)/fft_$(bench)_tb)
+fft-negative: $(FFT_BUILD)/p64/rot_pkg.sv $(FFT_RTL) rtl/rot_sine_table.svh $(FFT_BENCHES:%=tests/unit/fft_%_tb.sv)
 	mkdir -p $(FFT_BAD)
 	$(call fft_bad_vector,spectrum,lines_fwd.hex,1000,fwd)
 	$(call fft_bad_vector,result,lines_out.hex,3000,inv)
@@ -104,4 +116,4 @@ fft-negative: $(foreach bench,$(FFT_BENCHES),$(FFT_BUILD)/p64/$(bench)/fft_$(ben
 	$(call fft_mutant,latency,rot_fft_fwd.sv,s/FWD_LATENCY = \(POINTS - 1\)/FWD_LATENCY = POINTS/,fwd,latency_check)
 
 fft-clean:
-	rm -rf $(FFT_BUILD)/p64 $(FFT_BUILD)/p32 $(FFT_BUILD)/negative $(FFT_BUILD)/lint.vlt
+	rm -rf $(FFT_BUILD)/p64 $(FFT_BUILD)/p32 $(FFT_BUILD)/sim $(FFT_BUILD)/negative $(FFT_BUILD)/lint.vlt

@@ -8,7 +8,7 @@ RING_VERILATOR = verilator --timescale 1ns/1ps -j $(RING_THREADS)
 RING_WAIVERS = $(RING_BUILD)/waivers.vlt
 RING_P32_PKG = $(RING_BUILD)/p32/rot_pkg.sv
 
-.PHONY: ring-all ring-lint ring-sim ring-sim-p32 ring-clean
+.PHONY: ring-all ring-lint ring-sim ring-sim-p32 ring-sim-verilator ring-sim-verilator-p32 ring-clean
 
 ring-all: ring-lint ring-sim ring-sim-p32
 
@@ -44,17 +44,24 @@ $(RING_BUILD)/p32/ring_tb: $(RING_WAIVERS) $(RING_P32_PKG) $(RING_RTL) $(RING_TB
 	$(RING_VERILATOR) --binary --timing -Mdir $(@D)/obj -o ../ring_tb --top-module ring_tb \
 	  $(RING_WAIVERS) $(RING_P32_PKG) $(RING_RTL) $(RING_TB) -v $(RING_KIT_CELLS)
 
-# a run passes on exit 0 with its PASS line
-define ring-run
-$< +verilator+seed+1 > $(<D)/ring_tb.log 2>&1; status=$$?; cat $(<D)/ring_tb.log; test $$status -eq 0
-grep -q '^ring_tb PASS' $(<D)/ring_tb.log
+# a run passes on exit 0 with its PASS line: $(call ring_run,command,log)
+define ring_run
+$(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -eq 0
+grep -q '^ring_tb PASS' $(2)
 endef
 
-ring-sim: $(RING_BUILD)/p64/ring_tb
-	$(ring-run)
+# in the simulator, from unknown register values
+ring-sim: rtl/rot_pkg.sv $(RING_RTL) $(RING_TB)
+	$(call ring_run,$(call simulate,ring_tb,$(RING_BUILD)/sim/p64,1,x) $^ -v $(RING_KIT_CELLS),$(RING_BUILD)/sim/p64/ring_tb.log)
 
-ring-sim-p32: $(RING_BUILD)/p32/ring_tb
-	$(ring-run)
+ring-sim-p32: $(RING_P32_PKG) $(RING_RTL) $(RING_TB)
+	$(call ring_run,$(call simulate,ring_tb,$(RING_BUILD)/sim/p32,1,x) $^ -v $(RING_KIT_CELLS),$(RING_BUILD)/sim/p32/ring_tb.log)
+
+ring-sim-verilator: $(RING_BUILD)/p64/ring_tb
+	$(call ring_run,$< +verilator+seed+1,$(<D)/ring_tb.log)
+
+ring-sim-verilator-p32: $(RING_BUILD)/p32/ring_tb
+	$(call ring_run,$< +verilator+seed+1,$(<D)/ring_tb.log)
 
 ring-clean:
-	rm -rf $(RING_BUILD)/p64 $(RING_BUILD)/p32 $(RING_WAIVERS)
+	rm -rf $(RING_BUILD)/p64 $(RING_BUILD)/p32 $(RING_BUILD)/sim $(RING_WAIVERS)
