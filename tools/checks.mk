@@ -8,6 +8,8 @@ CHECKS_CELLS ?= $(CHECKS_DIR)/cells
 CHECKS_SYNTH_NETLIST ?= $(FLOW_DIR)/synth/$(TOP).v
 CHECKS_SCAN_NETLIST ?= $(FLOW_DIR)/place_detail.v
 CHECKS_SCAN_LOG ?= $(FLOW_DIR)/logs/scan_stitch.log
+CHECKS_FINAL_NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
+SCAN_FINAL_CHAINS ?=
 
 LATENCY_LIMIT ?= 176
 LATENCY_PERIOD_LIMIT ?= 12900
@@ -24,7 +26,8 @@ define checks_verdict
 	echo "PASS $(3)"
 endef
 
-.PHONY: checks latency xprop xprop-rtl xprop-netlist scan-sim checks-faults latency-fault xprop-fault scan-fault
+.PHONY: checks latency latency-verilator xprop xprop-rtl xprop-netlist scan-sim scan-sim-final checks-faults latency-fault xprop-fault \
+  scan-fault scan-final-fault scan-trace-fault
 
 checks: latency xprop scan-sim
 
@@ -46,19 +49,30 @@ define checks_netlist_files
 	{ echo $(1); echo $(CHECKS_RAM); cat $(CHECKS_CELLS)/done; echo $(2); } > $(3)
 endef
 
-# line latency of every pass, in Verilator
-$(CHECKS_DIR)/latency/latency_tb: $(CHECKS_RTL) $(CHECKS_RAM) tests/latency/latency_tb.sv tools/checks.mk
+# line latency of every pass
+LATENCY_RUN = $(POPPY) -Irtl --top latency_tb --cache $(CHECKS_DIR)/latency/cache $(CHECKS_RTL) $(CHECKS_RAM) \
+  -v $(CHECKS_KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/latency/latency_tb.sv
+
+latency: $(CHECKS_RTL) $(CHECKS_RAM) tests/latency/latency_tb.sv
+	@mkdir -p $(CHECKS_DIR)/latency
+	@$(LATENCY_RUN) +limit=$(LATENCY_LIMIT) +period_limit=$(LATENCY_PERIOD_LIMIT) \
+	  > $(CHECKS_DIR)/latency/run.log 2>&1; status=$$?; \
+	sed -n '/^pass  tile/,/^tile period/p' $(CHECKS_DIR)/latency/run.log | grep -v -E '^(ERROR|FIGURE)'; \
+	$(call checks_verdict,$(CHECKS_DIR)/latency/run.log,LATENCY PASS,latency)
+
+# the same check in Verilator
+$(CHECKS_DIR)/latency/verilator/latency_tb: $(CHECKS_RTL) $(CHECKS_RAM) tests/latency/latency_tb.sv tools/checks.mk
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECKS_THREADS) \
 	  -Irtl -Mdir $(@D)/obj -o ../latency_tb --top-module latency_tb \
 	  $(CHECKS_RTL) $(CHECKS_RAM) -v $(CHECKS_KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/latency/latency_tb.sv \
 	  > $(@D)/build.log 2>&1 || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
 
-latency: $(CHECKS_DIR)/latency/latency_tb
+latency-verilator: $(CHECKS_DIR)/latency/verilator/latency_tb
 	@timeout $(CHECKS_TIMEOUT) $< +limit=$(LATENCY_LIMIT) +period_limit=$(LATENCY_PERIOD_LIMIT) \
-	  > $(CHECKS_DIR)/latency/run.log 2>&1; status=$$?; \
-	sed -n '/^pass  tile/,/^tile period/p' $(CHECKS_DIR)/latency/run.log | grep -v -E '^(ERROR|FIGURE)'; \
-	$(call checks_verdict,$(CHECKS_DIR)/latency/run.log,LATENCY PASS,latency)
+	  > $(<D)/run.log 2>&1; status=$$?; \
+	sed -n '/^pass  tile/,/^tile period/p' $(<D)/run.log | grep -v -E '^(ERROR|FIGURE)'; \
+	$(call checks_verdict,$(<D)/run.log,LATENCY PASS,latency in Verilator)
 
 # four-state run from X after the minimum resets, on the RTL and on the synthesized netlist
 xprop: xprop-rtl xprop-netlist
@@ -80,25 +94,49 @@ xprop-netlist: $(CHECKS_CELLS)/done tests/xprop/xprop_tb.sv
 	  +cycles=$(XPROP_CYCLES) > $(CHECKS_DIR)/xprop/netlist/run.log 2>&1; status=$$?; \
 	$(call checks_verdict,$(CHECKS_DIR)/xprop/netlist/run.log,XPROP PASS,xprop on the netlist)
 
-# scan shift through the stitched netlist, each chain checked against the count that the stitch logged
-scan-sim: $(CHECKS_CELLS)/done tests/scan/scan_tb.sv
+# chains of the netlist $(1) into the folder $(2), as plusargs in chains.txt and in shift order in order.tsv, for the check $(3)
+define scan_trace
+	$(PYTHON) scripts/scan_chains.py $(1) --models $$(sed 's/^-v //' $(CHECKS_CELLS)/done) $(CHECKS_RAM) \
+	  --order $(2)/order.tsv > $(2)/chains.txt 2> $(2)/trace.log; status=$$?; cat $(2)/trace.log; \
+	if [ $$status -ne 0 ] || [ $$(grep -c '^+length[0-9]*=[0-9]* +inverted[0-9]*=[01]$$' $(2)/chains.txt) -ne 16 ]; then \
+	  echo "FAIL $(3): the chains of $(1) cannot be traced"; exit 1; fi
+endef
+
+# shift through the netlist $(1) with the chains listed in $(2), in the folder $(3), for the check $(4)
+define scan_shift
+	$(call checks_netlist_files,$(1),tests/scan/scan_tb.sv,$(3)/files.f)
+	$(POPPY) -f $(3)/files.f -nospecify --top scan_tb --cache $(3)/cache +max_length=$(SCAN_MAX_LENGTH) $$(cat $(2)) \
+	  > $(3)/run.log 2>&1; status=$$?; \
+	sed -n '/^chain /,/^FIGURE/p' $(3)/run.log | grep -v -E '^(ERROR|FIGURE)'; \
+	$(call checks_verdict,$(3)/run.log,SCAN PASS,$(4))
+endef
+
+# scan shift through the stitched netlist, with the traced lengths held to the counts that the stitch logged
+scan-sim: $(CHECKS_CELLS)/done tests/scan/scan_tb.sv scripts/scan_chains.py
 	@test -f $(CHECKS_SCAN_NETLIST) || { echo "FAIL scan-sim: no stitched netlist $(CHECKS_SCAN_NETLIST)"; exit 1; }
 	@test $(CHECKS_SCAN_NETLIST) -nt $(FLOW_DIR)/scan_stitch.odb -a $(CHECKS_SCAN_NETLIST) -nt $(CHECKS_SCAN_LOG) \
 	  || { echo "FAIL scan-sim: $(CHECKS_SCAN_NETLIST) is older than the stitch"; exit 1; }
-	@test $$(grep -c '^scan chain [0-9]*: [0-9]* flops' $(CHECKS_SCAN_LOG)) -eq 16 || { echo "FAIL scan-sim: no chain counts in $(CHECKS_SCAN_LOG)"; exit 1; }
-	@$(call checks_netlist_files,$(CHECKS_SCAN_NETLIST),tests/scan/scan_tb.sv,$(CHECKS_DIR)/scan/files.f)
-	@$(POPPY) -f $(CHECKS_DIR)/scan/files.f -nospecify --top scan_tb --cache $(CHECKS_DIR)/scan/cache \
-	  +max_length=$(SCAN_MAX_LENGTH) $$(sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(CHECKS_SCAN_LOG)) \
-	  > $(CHECKS_DIR)/scan/run.log 2>&1; status=$$?; \
-	sed -n '/^chain /,/^FIGURE/p' $(CHECKS_DIR)/scan/run.log | grep -v -E '^(ERROR|FIGURE)'; \
-	$(call checks_verdict,$(CHECKS_DIR)/scan/run.log,SCAN PASS,scan-sim)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(call scan_trace,$(CHECKS_SCAN_NETLIST),$(CHECKS_DIR)/scan,scan-sim)
+	@diff <(sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(CHECKS_SCAN_LOG)) \
+	  <(grep -o '^+length[0-9]*=[0-9]*' $(CHECKS_DIR)/scan/chains.txt) \
+	  || { echo "FAIL scan-sim: the traced lengths differ from the counts in $(CHECKS_SCAN_LOG)"; exit 1; }
+	@$(call scan_shift,$(CHECKS_SCAN_NETLIST),$(CHECKS_DIR)/scan/chains.txt,$(CHECKS_DIR)/scan,scan-sim)
+
+# The same shift through the final netlist, after the clock tree and hold repair, with the lengths and inversions
+# traced from that netlist. The netlist is not a prerequisite, so that this rule never starts the layout flow.
+scan-sim-final: $(CHECKS_CELLS)/done tests/scan/scan_tb.sv scripts/scan_chains.py
+	@test -f $(CHECKS_FINAL_NETLIST) || { echo "FAIL scan-sim-final: no netlist $(CHECKS_FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan_final
+	@$(if $(SCAN_FINAL_CHAINS),echo "chains as given in $(SCAN_FINAL_CHAINS)"; cp $(SCAN_FINAL_CHAINS) $(CHECKS_DIR)/scan_final/chains.txt,$(call scan_trace,$(CHECKS_FINAL_NETLIST),$(CHECKS_DIR)/scan_final,scan-sim-final))
+	@$(call scan_shift,$(CHECKS_FINAL_NETLIST),$(CHECKS_DIR)/scan_final/chains.txt,$(CHECKS_DIR)/scan_final,scan-sim-final)
 
 # Each check once more on a bad input, where it must fail for the reason planted.
 checks-faults: latency-fault xprop-fault scan-fault
 
-latency-fault: $(CHECKS_DIR)/latency/latency_tb
+latency-fault: $(CHECKS_RTL) $(CHECKS_RAM) tests/latency/latency_tb.sv
 	@mkdir -p $(CHECKS_DIR)/fault
-	@! timeout $(CHECKS_TIMEOUT) $< +limit=160 > $(CHECKS_DIR)/fault/latency.log 2>&1
+	@! $(LATENCY_RUN) +limit=160 > $(CHECKS_DIR)/fault/latency.log 2>&1
 	@grep -m 1 'latency [0-9]* over 160' $(CHECKS_DIR)/fault/latency.log
 	@echo "PASS latency-fault: fails with the limit at 160"
 
@@ -113,7 +151,7 @@ xprop-fault: $(CHECKS_RTL)
 	@grep -m 1 'ERROR at .* s_axis_tready is x' $(CHECKS_DIR)/fault/xprop.log
 	@echo "PASS xprop-fault: fails with the reset of target removed"
 
-# one scan input pin, about a third of the way into the netlist's flops, is tied low
+# one scan input pin, about a third of the way into the netlist's flops, is tied low, which the trace must refuse
 scan-fault: $(CHECKS_CELLS)/done
 	@mkdir -p $(CHECKS_DIR)/fault
 	@perl -pe 'BEGIN { $$n = 0 } if (/^\s*\.SI\(/ && ++$$n == 2500) { s/\.SI\([^)]*\)/.SI(1'\''b0)/ }' \
@@ -121,5 +159,45 @@ scan-fault: $(CHECKS_CELLS)/done
 	@test $$(diff $(CHECKS_SCAN_NETLIST) $(CHECKS_DIR)/fault/scan_cut.v | grep -c '^>') -eq 1
 	@! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-sim CHECKS_DIR=$(CHECKS_DIR)/fault \
 	  CHECKS_CELLS=$(CHECKS_CELLS) CHECKS_SCAN_NETLIST=$(CHECKS_DIR)/fault/scan_cut.v > $(CHECKS_DIR)/fault/scan.log 2>&1
-	@grep -m 1 'ERROR: chain [0-9]*: the pattern never reached' $(CHECKS_DIR)/fault/scan.log
+	@grep -m 1 'FAIL .*: chain [0-9]*: stops after .*, net .* reaches no scan input' $(CHECKS_DIR)/fault/scan.log
 	@echo "PASS scan-fault: fails with one scan input tied low"
+
+# copy of the final netlist in which the scan input of a flop deep in chain 7 takes the net that feeds the flop
+# before it, which is thereby skipped; $(1) folder with the traced order.tsv, $(2) copy
+define scan_skip
+	IFS=$$'\t' read -r skipped from <<< "$$(awk -F'\t' '$$1 == 7 && $$2 == 300 { print $$3 "\t" $$4 }' $(1)/order.tsv)"; \
+	IFS=$$'\t' read -r next to <<< "$$(awk -F'\t' '$$1 == 7 && $$2 == 301 { print $$3 "\t" $$4 }' $(1)/order.tsv)"; \
+	test -n "$$from" -a -n "$$to" || { echo "FAIL: chain 7 has no flops 300 and 301"; exit 1; }; \
+	echo "skipped $$skipped, $$next takes $$from"; \
+	SKIP_FROM="$$to" SKIP_TO="$$from" perl -pe 's/\.SI\(\Q$$ENV{SKIP_FROM}\E\)/.SI($$ENV{SKIP_TO})/' $(CHECKS_FINAL_NETLIST) > $(2); \
+	test $$(diff $(CHECKS_FINAL_NETLIST) $(2) | grep -c '^>') -eq 1 || { echo "FAIL: not one line changed in $(2)"; exit 1; }
+endef
+
+# The copy with a skipped flop is simulated with the chains of the original, so the testbench itself must find
+# chain 7 one flop short and no longer inverting.
+scan-final-fault: $(CHECKS_CELLS)/done
+	@test -f $(CHECKS_FINAL_NETLIST) || { echo "FAIL scan-final-fault: no netlist $(CHECKS_FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/fault/final_good
+	@$(call scan_trace,$(CHECKS_FINAL_NETLIST),$(CHECKS_DIR)/fault/final_good,scan-final-fault)
+	@$(call scan_skip,$(CHECKS_DIR)/fault/final_good,$(CHECKS_DIR)/fault/final_skip.v)
+	@! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-sim-final CHECKS_DIR=$(CHECKS_DIR)/fault \
+	  CHECKS_CELLS=$(CHECKS_CELLS) CHECKS_FINAL_NETLIST=$(CHECKS_DIR)/fault/final_skip.v \
+	  SCAN_FINAL_CHAINS=$(CHECKS_DIR)/fault/final_good/chains.txt > $(CHECKS_DIR)/fault/scan_final.log 2>&1
+	@grep -m 1 'ERROR: chain 7: [0-9]* flops in simulation, [0-9]* expected' $(CHECKS_DIR)/fault/scan_final.log
+	@grep -m 1 'ERROR: chain 7: not inverting in simulation, inverting expected' $(CHECKS_DIR)/fault/scan_final.log
+	@echo "PASS scan-final-fault: fails with one flop of chain 7 skipped"
+
+# the tracer on two copies of the final netlist, one with a scan input tied low and one with a flop skipped
+scan-trace-fault: $(CHECKS_CELLS)/done
+	@test -f $(CHECKS_FINAL_NETLIST) || { echo "FAIL scan-trace-fault: no netlist $(CHECKS_FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/fault/trace_good $(CHECKS_DIR)/fault/trace_cut $(CHECKS_DIR)/fault/trace_skip
+	@$(call scan_trace,$(CHECKS_FINAL_NETLIST),$(CHECKS_DIR)/fault/trace_good,scan-trace-fault)
+	@perl -pe 'BEGIN { $$n = 0 } if (/^\s*\.SI\(/ && ++$$n == 2500) { s/\.SI\([^)]*\)/.SI(1'\''b0)/ }' \
+	  $(CHECKS_FINAL_NETLIST) > $(CHECKS_DIR)/fault/trace_cut.v
+	@test $$(diff $(CHECKS_FINAL_NETLIST) $(CHECKS_DIR)/fault/trace_cut.v | grep -c '^>') -eq 1
+	@! ( $(call scan_trace,$(CHECKS_DIR)/fault/trace_cut.v,$(CHECKS_DIR)/fault/trace_cut,scan-trace-fault) ) > /dev/null
+	@grep -m 1 'FAIL .*: chain [0-9]*: stops after .*, net .* reaches no scan input' $(CHECKS_DIR)/fault/trace_cut/trace.log
+	@$(call scan_skip,$(CHECKS_DIR)/fault/trace_good,$(CHECKS_DIR)/fault/trace_skip.v)
+	@! ( $(call scan_trace,$(CHECKS_DIR)/fault/trace_skip.v,$(CHECKS_DIR)/fault/trace_skip,scan-trace-fault) ) > /dev/null
+	@grep -m 1 'FAIL .*: chain 7: net .* reaches 2 scan inputs' $(CHECKS_DIR)/fault/trace_skip/trace.log
+	@echo "PASS scan-trace-fault: the tracer stops on a cut chain and on a skipped flop"
