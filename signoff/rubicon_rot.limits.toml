@@ -66,3 +66,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 12900
+
+# outline fixed at RTL freeze: (5,688 um2 of synthesized cells + 11,236 um2 of SRAMs) / 0.54 at 4:1, 354.24 x 88.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 31371.0
+max = 31372.0
