@@ -35,8 +35,11 @@ signoff-ci:
 early: place_detail
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place_detail.def --out build/signoff/early
 
-# every level from a clean checkout to GDS, the whole sign-off and the project's own checks
-signoff: final gds views
+# every level from a clean checkout to the recovered GDS and the hand-off views, the whole sign-off of the frozen
+# and the recovered layout, and the project's own checks on the recovered one, which is delivered
+signoff: final gds recover recover-gds views
 	$(MAKE) --no-print-directory signoff-full; echo $$? > build/signoff.status
-	$(MAKE) --no-print-directory checks scan-sim-final
-	@exit $$(cat build/signoff.status)
+	$(MAKE) --no-print-directory signoff-recovery; echo $$? >> build/signoff.status
+	$(MAKE) --no-print-directory -k checks xprop-final scan-sim-final CHECKS_FINAL_NETLIST=$(FLOW_DIR)/recover.v; echo $$? >> build/signoff.status
+	@cat build/signoff.status | tr '\n' ' '; echo '(frozen sign-off, recovery sign-off, own checks)'
+	@! grep -q -v '^0$$' build/signoff.status

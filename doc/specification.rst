@@ -212,7 +212,21 @@ The block is a 4:1 rectangle with the core equal to the die. It lies between the
    * - long wires
      - 16-bit sample streams and line commands between the engine and the buffers, with one register stage about every 250 um; the 128-bit words stay inside each buffer's channel
 
+Cell count
+~~~~~~~~~~
+
+The statement of work estimates about 50,000 placed cells. The sign-off limits hold 100,000 cells as the plan's ceiling, twice the estimate, because synthesis settings alone move the count by about half, and the size check allows 1.5 times the ceiling. The layout of the current RTL has 40,165 synthesized and 43,348 placed cells (run record "Closure of the frozen layout"), 87% of the estimate. Before the translation registers were narrowed the frozen layout had 40,024 and 43,569.
+
 Clocking
 --------
 
 ``clk`` enters on the north edge over the engine and drives one balanced tree. The SRAM clock pins hang on an earlier branch than the registers that capture their data and drive their inputs, so the SRAMs' 50 ps input hold is met by skew and not by delay cells. The skew of ``clk`` between registers must stay within 5% of the period (47 ps) at every corner, which the project's clock report (``make clock-report``) checks on the final layout along with the insertion delay and the SRAMs' lead. ``ring_clk`` drives the ring node alone and is asynchronous to ``clk``. Four signals cross between the domains: the commit request, the acknowledge and the ``clk`` reset flag, each through a two-flip-flop synchronizer, and the commit set, which is stable whenever the synchronized request that qualifies it is high. Clock gates (the kit's ICG cell) gate the input unit's lanes, the read captures, the output serializer, the shadow set and the idle engine, and each is held open while its domain is in reset and while ``scan_en`` is high. In shift mode both clocks run at 100 MHz and every flip-flop is on one of 16 scan chains, 15 on ``clk`` and one on ``ring_clk``.
+
+Threshold-voltage recovery
+--------------------------
+
+The layout that passes sign-off is the frozen one, and the delivered database is made from it by a recovery stage of the flow (``flow/recover.tcl``, ``make recover``). The stage reads a copy of the signed-off routed database and its extracted parasitics and writes its own database, DEF, netlist and parasitics, and ``make recover-gds`` merges its GDS as for the frozen layout. It only exchanges masters: a cell on an LVT or SLVT master moves to the RVT master of the same name when that master has the same size, pins and metal obstructions, so no cell moves and no wire changes. Cells of the clock network (clock buffers, inverters and gates), taps, fillers and the SRAMs stay as they are, so the clock tree and its balance stay as signed off.
+
+Cells are tried in order of their worst setup slack, largest first, in batches that double after a batch that keeps the margins and halve after one that breaks them; a single cell that breaks them, or one within 2 ps of the setup margin, is refused. Each batch is timed in func mode at SS for setup and at FF for hold, with the routed parasitics. Shift mode is then timed in a session of its own, and any exchanged cell on a shift path that misses a margin is put back. The margins are 8 ps of setup and 8 ps of hold on the stage's own timing: on the signed-off layout that timing was up to 7.5 ps kinder than sign-off's on single endpoints, for setup and for hold, although it read the worst setup endpoint lower than sign-off.
+
+The recovered layout has its own sign-off configuration (``signoff/rubicon_rot_recovery.toml``) with the same limits, which holds logic, placement, clock tree, pins, pin order, outline and every signal layer frozen against the signed-off final layout, and adds a goal on leakage. ``make recover-vt-mix`` writes its Vt mix, and ``make leakage`` reports leakage and total power of both layouts at SS and TT with the same activity.

@@ -1,6 +1,5 @@
 source flow/settings.tcl
 source flow/corners.tcl
-set flow_dir $::env(FLOW_DIR)
 set corner $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
@@ -11,7 +10,7 @@ foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_liberty $macro_lib
-read_db $flow_dir/final.odb
+read_db $::env(VIEW_DB)
 
 # constraints without driving cells
 # the driver on the clock port would be counted into every arc of the model, so the view is written from a copy
@@ -27,7 +26,7 @@ close $sdc
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/final.spef
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name rubicon_rot_$corner $view_dir/rubicon_rot_$corner.lib
 if {$corner eq "TT"} {
