@@ -26,7 +26,7 @@ define checks_verdict
 	echo "PASS $(3)"
 endef
 
-.PHONY: checks latency latency-verilator xprop xprop-rtl xprop-netlist scan-sim scan-sim-final checks-faults latency-fault xprop-fault \
+.PHONY: checks latency latency-verilator xprop xprop-rtl xprop-netlist xprop-final scan-sim scan-sim-final checks-faults latency-fault xprop-fault \
   scan-fault scan-final-fault scan-trace-fault
 
 checks: latency xprop scan-sim
@@ -93,6 +93,14 @@ xprop-netlist: $(CHECKS_CELLS)/done tests/xprop/xprop_tb.sv
 	@$(POPPY) -f $(CHECKS_DIR)/xprop/netlist/files.f -nospecify --top xprop_tb --cache $(CHECKS_DIR)/xprop/netlist/cache \
 	  +cycles=$(XPROP_CYCLES) > $(CHECKS_DIR)/xprop/netlist/run.log 2>&1; status=$$?; \
 	$(call checks_verdict,$(CHECKS_DIR)/xprop/netlist/run.log,XPROP PASS,xprop on the netlist)
+
+# the same on the final netlist of the delivered database, after the clock tree, hold repair and recovery
+xprop-final: $(CHECKS_CELLS)/done tests/xprop/xprop_tb.sv
+	@test -f $(CHECKS_FINAL_NETLIST) || { echo "FAIL xprop on the final netlist: no $(CHECKS_FINAL_NETLIST)"; exit 1; }
+	@$(call checks_netlist_files,$(CHECKS_FINAL_NETLIST),tests/xprop/xprop_tb.sv,$(CHECKS_DIR)/xprop/final/files.f)
+	@$(POPPY) -f $(CHECKS_DIR)/xprop/final/files.f -nospecify --top xprop_tb --cache $(CHECKS_DIR)/xprop/final/cache \
+	  +cycles=$(XPROP_CYCLES) > $(CHECKS_DIR)/xprop/final/run.log 2>&1; status=$$?; \
+	$(call checks_verdict,$(CHECKS_DIR)/xprop/final/run.log,XPROP PASS,xprop on the final netlist)
 
 # chains of the netlist $(1) into the folder $(2), as plusargs in chains.txt and in shift order in order.tsv, for the check $(3)
 define scan_trace

@@ -1,8 +1,9 @@
 BACK_DIR ?= build/back
 BACK_THREADS ?= 8
 FINAL_DIR := $(FLOW_DIR)/final
-VIEW_DIR := $(FINAL_DIR)/views
+VIEW_DIR := $(FLOW_DIR)/handoff
 VIEW_CORNERS := SS TT FF
+VIEW_SOURCE := $(FLOW_DIR)/recover
 CLOCK_CORNERS := SS TT FF
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_OUT ?= build/signoff/rubicon_rot
@@ -11,7 +12,7 @@ BACK_LAYPNR := FLOW_DIR=$(FLOW_DIR) laypnr -threads $(BACK_THREADS) -no_splash -
 BACK_COMMON := constraints/func.sdc flow/settings.tcl flow/corners.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route_global route_detail eco final gds views signoff-full vt-mix clock-report back-faults vt-mix-fault clock-report-fault
+.PHONY: cts route_global route_detail eco final gds views signoff-full signoff-recovery vt-mix clock-report back-faults vt-mix-fault clock-report-fault
 
 cts: $(FLOW_DIR)/cts.odb
 route_global: $(FLOW_DIR)/route_global.odb
@@ -19,7 +20,8 @@ route_detail: $(FLOW_DIR)/route_detail.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).sdc
 gds: $(FINAL_DIR)/$(TOP).gds
-views: $(addprefix $(VIEW_DIR)/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEW_DIR)/$(TOP).lef
+views: $(addprefix $(VIEW_DIR)/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEW_DIR)/$(TOP).lef \
+	$(addprefix $(VIEW_DIR)/$(TOP),.gds .def .v _rcmax.spef _rcmin.spef _func.sdc _shift.sdc)
 
 # $(1) stage, $(2) report shown at the end
 define back_stage
@@ -97,34 +99,65 @@ $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# hand-off views, one corner a session
-$(FLOW_DIR)/views.sha: $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(BACK_COMMON) flow/views.tcl)
+# hand-off views of the recovered database, the delivered one; timing views one corner a session
+$(FLOW_DIR)/views.sha: $(VIEW_SOURCE).odb FORCE
+	$(call stamp,$@,laypnr,$(VIEW_SOURCE).odb $(VIEW_SOURCE).spef $(BACK_COMMON) flow/views.tcl)
 
 $(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/views.sha
 	@mkdir -p $(@D)
-	CORNER=$* VIEW_DIR=$(VIEW_DIR) $(BACK_LAYPNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_SOURCE).odb VIEW_SPEF=$(VIEW_SOURCE).spef \
+	  $(BACK_LAYPNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_TT.lib
 
-# the project's own measurements on the final layout
-vt-mix: $(FINAL_DIR)/$(TOP).def
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_SOURCE).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP).def $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP)%: $(VIEW_SOURCE).odb
+	@mkdir -p $(@D)
+	cp $(VIEW_SOURCE)$* $@
+
+# the kit has one set of extraction rules, so the slow and the fast corner carry the same extraction
+$(VIEW_DIR)/$(TOP)_rcmax.spef $(VIEW_DIR)/$(TOP)_rcmin.spef: $(VIEW_SOURCE).odb
+	@mkdir -p $(@D)
+	cp $(VIEW_SOURCE).spef $@
+
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the project's own measurements on a layout, by default the frozen final one
+MEASURE_DEF ?= $(FINAL_DIR)/$(TOP).def
+CLOCK_DIR ?= $(BACK_DIR)/clock
+
+vt-mix: $(MEASURE_DEF)
 	$(PYTHON) scripts/vt_mix.py $<
 
-$(BACK_DIR)/clock/clock_%.rpt: $(FINAL_DIR)/$(TOP).def scripts/clock_report.tcl FORCE
+$(CLOCK_DIR)/clock_%.rpt: $(MEASURE_DEF) scripts/clock_report.tcl FORCE
 	@mkdir -p $(@D)
 	@CLOCK_DEF=$< CLOCK_CORNER=$* CLOCK_REPORT=$@ openroad -no_splash -exit scripts/clock_report.tcl > $(@D)/clock_$*.log 2>&1; \
 	  status=$$?; cat $@ 2>/dev/null || tail -20 $(@D)/clock_$*.log; exit $$status
 
-clock-report: $(addprefix $(BACK_DIR)/clock/clock_,$(addsuffix .rpt,$(CLOCK_CORNERS)))
+clock-report: $(addprefix $(CLOCK_DIR)/clock_,$(addsuffix .rpt,$(CLOCK_CORNERS)))
 
-# whole sign-off, then the project's own measurements, which run even when sign-off fails
+# whole sign-off of each layout, then the project's own measurements, which run even when sign-off fails
 # the sign-off command stands on a line of its own, since make -n runs every line that calls make
-signoff-full: final gds views
+SIGNOFF_FLAGS ?= --release
+RECOVERY_CONFIG := signoff/rubicon_rot_recovery.toml
+RECOVERY_OUT ?= build/signoff/rubicon_rot-recovery
+
+signoff-full: final gds
 	@mkdir -p $(BACK_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT); echo $$? > $(BACK_DIR)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(BACK_DIR)/signoff.status
 	$(MAKE) --no-print-directory vt-mix clock-report
 	@exit $$(cat $(BACK_DIR)/signoff.status)
+
+signoff-recovery: recover recover-gds
+	@mkdir -p $(BACK_DIR)
+	signoff run $(RECOVERY_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(RECOVERY_OUT); echo $$? > $(BACK_DIR)/recovery.status
+	$(MAKE) --no-print-directory vt-mix clock-report leakage MEASURE_DEF=$(FLOW_DIR)/recover.def CLOCK_DIR=$(BACK_DIR)/clock_recover
+	@exit $$(cat $(BACK_DIR)/recovery.status)
 
 # each measurement once more on a bad input, where it must fail for the reason planted
 back-faults: vt-mix-fault clock-report-fault
@@ -144,3 +177,76 @@ clock-report-fault: $(FLOW_DIR)/place_detail.def
 	  openroad -no_splash -exit scripts/clock_report.tcl > $(BACK_DIR)/fault/clock.log 2>&1
 	@grep -m 1 '^FAIL: clk: the port drives [0-9]* cells with no clock tree' $(BACK_DIR)/fault/clock.rpt
 	@echo "PASS clock-report-fault: fails on the placed layout, which has no clock tree"
+
+# threshold-voltage recovery on a copy of the signed-off final database: RVT swaps of like footprint, no new wires
+# RECOVER_FROM holds the start (final.odb, final.spef, final.def), FLOW_DIR gets recover.* and reports/recover
+RECOVER_FROM ?= $(FLOW_DIR)
+RECOVER_LAYPNR := FLOW_DIR=$(FLOW_DIR) RECOVER_FROM=$(RECOVER_FROM) laypnr -threads 4 -no_splash -exit
+RECOVER_REPORTS := $(FLOW_DIR)/reports/recover
+RECOVER_VT_MIX ?= runs/recovery_vt_mix.txt
+LEAKAGE_CORNERS := SS TT
+
+.PHONY: recover recover-gds leakage recover-vt-mix recover-faults recover-fault leakage-fault
+
+recover: $(FLOW_DIR)/recover.odb
+recover-gds: $(FLOW_DIR)/recover.gds
+leakage: $(foreach layout,start recover,$(foreach corner,$(LEAKAGE_CORNERS),$(RECOVER_REPORTS)/leakage_$(layout)_$(corner).rpt))
+
+# swaps timed in func mode, then shift mode with take-backs and the views, then the report of the result
+$(FLOW_DIR)/recover.sha: $(RECOVER_FROM)/final.odb FORCE
+	$(call stamp,$@,laypnr,$(RECOVER_FROM)/final.odb $(RECOVER_FROM)/final.spef $(BACK_COMMON) constraints/shift.sdc flow/recover.tcl)
+
+$(FLOW_DIR)/recover.odb: $(FLOW_DIR)/recover.sha
+	@mkdir -p $(FLOW_LOGS)
+	@for step in swap shift report; do \
+	  RECOVER_STEP=$$step $(RECOVER_LAYPNR) flow/recover.tcl > $(FLOW_LOGS)/recover_$$step.log 2>&1 || { tail -30 $(FLOW_LOGS)/recover_$$step.log; rm -f $@; exit 1; }; \
+	  grep "^recover:" $(FLOW_LOGS)/recover_$$step.log | grep -v ": trial "; \
+	done
+	@cat $(RECOVER_REPORTS)/recover_classes.rpt
+
+$(FLOW_DIR)/recover.def $(FLOW_DIR)/recover.v $(FLOW_DIR)/recover.spef: $(FLOW_DIR)/recover.odb
+
+$(FLOW_DIR)/recover_gds.sha: $(FLOW_DIR)/recover.def FORCE
+	$(call stamp,$@,$(PYTHON_KLAYOUT),$(FLOW_DIR)/recover.def scripts/gds_merge.py)
+
+$(FLOW_DIR)/recover.gds: $(FLOW_DIR)/recover_gds.sha
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(FLOW_DIR)/recover.def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	  --lef $(PLATFORM)/lef/fakeram_256x128.lef $(foreach flavor,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --allow-empty 'fakeram_.*' --out $@ > $(FLOW_LOGS)/recover_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/recover_gds.log; exit 1; }
+	@tail -1 $(FLOW_LOGS)/recover_gds.log
+
+# leakage and total power of the start and the recovered layout, with the same activity
+leakage_layout = $(if $(filter start,$(1)),$(RECOVER_FROM)/final,$(FLOW_DIR)/recover)
+
+$(RECOVER_REPORTS)/leakage_%.rpt: scripts/leakage_report.tcl $(FLOW_DIR)/recover.odb
+	@mkdir -p $(@D)
+	LEAKAGE_DEF=$(call leakage_layout,$(word 1,$(subst _, ,$*))).def LEAKAGE_SPEF=$(call leakage_layout,$(word 1,$(subst _, ,$*))).spef \
+	  LEAKAGE_CORNER=$(word 2,$(subst _, ,$*)) LEAKAGE_REPORT=$@ \
+	  openroad -threads 1 -no_splash -exit scripts/leakage_report.tcl > $(@D)/leakage_$*.log 2>&1 || { tail -5 $(@D)/leakage_$*.log; exit 1; }
+	@cat $@
+
+# Vt mix of the recovered layout, written as a record to commit
+recover-vt-mix: $(FLOW_DIR)/recover.odb
+	@{ echo "generated by 'make recover-vt-mix' (scripts/vt_mix.py $(FLOW_DIR)/recover.def); do not edit"; \
+	  $(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/recover.def; } > $(RECOVER_VT_MIX)
+	@cat $(RECOVER_VT_MIX)
+
+# each stop of the recovery once on a bad input
+recover-faults: recover-fault leakage-fault
+
+# a setup margin that the start layout cannot meet
+recover-fault: $(RECOVER_FROM)/final.odb
+	@mkdir -p $(FLOW_DIR)/fault $(RECOVER_REPORTS)
+	@! RECOVER_STEP=swap RECOVER_SETUP_MARGIN=200 $(RECOVER_LAYPNR) flow/recover.tcl > $(FLOW_DIR)/fault/recover.log 2>&1
+	@grep -m 1 '^recover: FAIL: the start layout misses the margins' $(FLOW_DIR)/fault/recover.log
+	@echo "PASS recover-fault: stops when the start layout misses the setup margin"
+
+# a start DEF with one more cell, a decap, which has no Liberty view
+leakage-fault: $(RECOVER_FROM)/final.def
+	@mkdir -p $(FLOW_DIR)/fault
+	@awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + 1 " ;"; print "    - fault_decap DECAPx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;"; next } { print }' $< > $(FLOW_DIR)/fault/unmapped.def
+	@! LEAKAGE_DEF=$(FLOW_DIR)/fault/unmapped.def LEAKAGE_SPEF=$(RECOVER_FROM)/final.spef LEAKAGE_CORNER=TT LEAKAGE_REPORT=$(FLOW_DIR)/fault/leakage.rpt \
+	  openroad -threads 1 -no_splash -exit scripts/leakage_report.tcl > $(FLOW_DIR)/fault/leakage.log 2>&1
+	@grep -m 1 '^FAIL: no Liberty view' $(FLOW_DIR)/fault/leakage.log
+	@echo "PASS leakage-fault: fails on a cell without a Liberty view"
