@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13, and a review of the signed-off layout added cases 14 to 20. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,38 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - After reset the input unit discards beats until TUSER; a TUSER inside a tile restarts the fill of the same buffer.
      - ``test=clk_reset`` (source continues in mid-tile); ``test=framing``.
+   * - 14
+     - The pending list held a row on the locked cell figure (100,000 against the estimate of about 50,000), under which no check fails. The figure is the plan's ceiling, and the row kept a release from passing.
+     - minor
+     - The row is removed; the specification states the estimate, the ceiling and the synthesized and placed counts.
+     - Sign-off ``size`` and ``lock`` with an empty pending list, and the release run.
+   * - 15
+     - The scan shift simulation ran on the placed netlist, while hold repair after the clock tree put its buffers mostly on scan inputs, that is on the chains of the delivered netlist.
+     - serious
+     - A tracer takes each chain's length and inversion from a netlist; ``make signoff`` shifts all 16 chains of the final netlist of the delivered database.
+     - ``make scan-sim-final``; ``make scan-final-fault`` and ``make scan-trace-fault`` fail on a chain broken in a copy of the final netlist.
+   * - 16
+     - The RTL held 30 register bits that nothing read, the top two bits of each translation, which synthesis removed and which kept the equivalence check from pairing registers.
+     - minor
+     - The set holds the 14 translation bits that reach the shift; bits 15:14 read back as bit 13 and writes to them are ignored.
+     - ``test=ring`` (readback of translations with bits 15:14 set), the ring unit bench at both sizes, sign-off ``equiv`` and ``rtl``, and the equal state-bit counts of the equivalence check (run record "Closure of the frozen layout").
+   * - 17
+     - The bench, the unit benches and the line-latency check ran in Verilator, though no failure of the team's simulator had been seen.
+     - minor
+     - They run in the simulator; Verilator keeps lint and the bench build that sign-off also makes.
+     - ``make bench``, ``make fft-all``, ``make engine-unit``, ``make ring-all``, ``make ctrl-unit``, ``make latency`` and ``make latency-fault``.
+   * - 18
+     - No worst path was on record, only the worst slack, so neither the limit of the clock nor the recovery's margins could be judged.
+     - minor
+     - The five worst setup and hold paths and the shift-mode paths are recorded with what dominates each.
+     - Run record "Worst paths of the frozen layout".
+   * - 19
+     - Figures disagreed between documents (a static drop of 0.8% in the integration notes against 0.70% in the README).
+     - minor
+     - Every figure names the run that gave it, and the integration notes and the README take the delivered run's.
+     - Run records "Closure of the frozen layout", "Threshold-voltage recovery" and "Release 1.0".
+   * - 20
+     - The release bars (``--release``) had never been run.
+     - serious
+     - ``make signoff`` runs the whole sign-off of both layouts with the release bars.
+     - Run record "Release 1.0".
