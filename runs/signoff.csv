@@ -1,15 +1,29 @@
 name,figure,value
 rubicon_rot,bench_tile_cycles,12612
-rubicon_rot,cell_area_um2,6613.91
+rubicon_rot,cell_area_um2,6631.6
 rubicon_rot,core_area_um2,31371.5
 rubicon_rot,die_area_um2,31371.5
 rubicon_rot,excepted_endpoints,396
 rubicon_rot,exceptions,26
-rubicon_rot,hold_slack_ns,0.010258
+rubicon_rot,hold_slack_ns,0.008838
 rubicon_rot,max_delays_ns,14.941
 rubicon_rot,period_ns,0.941
-rubicon_rot,power_mw,78.7034
-rubicon_rot,setup_slack_ns,0.030452
-rubicon_rot,synth_cells,40024
-rubicon_rot,timed_endpoints,32796
-rubicon_rot,wire_length_um,228230
+rubicon_rot,power_mw,78.9057
+rubicon_rot,setup_slack_ns,0.028859
+rubicon_rot,synth_cells,40165
+rubicon_rot,timed_endpoints,32772
+rubicon_rot,wire_length_um,234014
+rubicon_rot-recovery,bench_tile_cycles,12612
+rubicon_rot-recovery,cell_area_um2,6631.6
+rubicon_rot-recovery,core_area_um2,31371.5
+rubicon_rot-recovery,die_area_um2,31371.5
+rubicon_rot-recovery,excepted_endpoints,396
+rubicon_rot-recovery,exceptions,26
+rubicon_rot-recovery,hold_slack_ns,0.008737
+rubicon_rot-recovery,max_delays_ns,14.941
+rubicon_rot-recovery,period_ns,0.941
+rubicon_rot-recovery,power_mw,78.5495
+rubicon_rot-recovery,setup_slack_ns,0.011536
+rubicon_rot-recovery,synth_cells,40165
+rubicon_rot-recovery,timed_endpoints,32772
+rubicon_rot-recovery,wire_length_um,234014
