@@ -12,7 +12,7 @@ include tb/bench.mk
 -include tools/flow_back.mk
 -include $(wildcard tests/unit/*.mk)
 
-.PHONY: test model-test model-accuracy vectors signoff-ci early signoff
+.PHONY: test model-test model-accuracy vectors signoff-ci early signoff layout_image
 
 # checks of every landing
 test: model-test signoff-ci place_detail check_floorplan check_floorplan_test early checks equivalence
@@ -43,3 +43,9 @@ signoff: final gds recover recover-gds views
 	$(MAKE) --no-print-directory -k checks xprop-final scan-sim-final CHECKS_FINAL_NETLIST=$(FLOW_DIR)/recover.v; echo $$? >> build/signoff.status
 	@cat build/signoff.status | tr '\n' ' '; echo '(frozen sign-off, recovery sign-off, own checks)'
 	@! grep -q -v '^0$$' build/signoff.status
+
+# picture of the delivered layout for the README, drawn wide and reduced to 900 pixels and 16 colours
+layout_image: $(FLOW_DIR)/recover.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(FLOW_DIR)/recover.png openroad -no_splash -exit flow/image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
+	convert $(FLOW_DIR)/recover.png -resize 900x -colors 16 PNG8:doc/images/layout.png
