@@ -1,6 +1,6 @@
 FLOW_DIR ?= build/flow
 TOP ?= rubicon_rot
-THREADS ?= 4
+THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 ifneq ($(wildcard design.json),)
