@@ -47,7 +47,7 @@ Every line of every pass has the same latency of 169 cycles, 7 below the limit. 
 Four-state check
 ----------------
 
-This check starts the block from unknown values, with no random initialization, applies both resets at their minimum lengths and then checks the outputs every cycle. It runs on the RTL and on the synthesized netlist (``build/flow/synth/rubicon_rot.v``) in the four-state simulator. The netlist runs with the kit's cell models and their timing blocks switched off, and with the behavioural SRAM model.
+This check starts the block from unknown values, with no random initialization, applies both resets at their minimum lengths and then checks the outputs every cycle. It runs in the four-state simulator on the RTL, on the synthesized netlist (``build/flow/synth/rubicon_rot.v``, ``make xprop``) and, in ``make signoff``, on the final netlist of the delivered database (``make xprop-final``, the recovered netlist ``build/flow/recover.v``). The netlist runs with the kit's cell models and their timing blocks switched off, and with the behavioural SRAM model.
 
 Both resets are asserted from time zero. ``rst_n`` is released after 16 ``clk`` cycles and ``ring_rst_n`` after 8 ``ring_clk`` cycles. From its release on, every falling edge of the domain's clock checks these outputs for X or Z:
 
@@ -77,21 +77,26 @@ The traffic runs for 40,000 ``clk`` cycles after the reset. Input beats are offe
      - Unknown values
    * - RTL
      - 40,000
-     - 16,384, 7,375
+     - 16,384, 7,361
      - 2,695
      - 0
    * - Synthesized netlist
      - 40,000
-     - 16,384, 7,375
+     - 16,384, 7,361
+     - 2,695
+     - 0
+   * - Final netlist, recovered
+     - 40,000
+     - 16,384, 7,361
      - 2,695
      - 0
 
-Both ran on the same RTL, with the netlist synthesized from it (36,259 cells). Four whole tiles went in and two and a third came out, and both designs gave the same counts. ``make xprop-fault`` removes the reset of the input unit's buffer select (``target`` in ``rot_in_pack``) in a copy of the RTL. The check then fails as soon as the synchronized reset ends, three cycles after ``rst_n`` is released (``s_axis_tready is x`` at 17.9 ns).
+The three ran on commit d15be6e, with the netlists built from it (40,165 synthesized cells, 43,348 placed ones in the final netlist). Four whole tiles went in and two and a third came out, and all three gave the same counts. ``make xprop-fault`` removes the reset of the input unit's buffer select (``target`` in ``rot_in_pack``) in a copy of the RTL. The check then fails as soon as the synchronized reset ends, three cycles after ``rst_n`` is released (``s_axis_tready is x`` at 17.9 ns).
 
 Scan shift
 ----------
 
-The check runs on two netlists. ``make scan-sim``, which is part of ``make checks`` and CI, shifts through the netlist written after detailed placement (``build/flow/place_detail.v``), which must be newer than the stitched database. ``make signoff`` also runs ``make scan-sim-final`` on the final netlist of the delivered database (``build/flow/final/rubicon_rot.v``, set by ``CHECKS_FINAL_NETLIST``), after the clock tree and hold repair. Hold repair puts buffers and inverters on the scan inputs, so a chain's inversion in the final netlist can differ from the stitched one.
+The check runs on two netlists. ``make scan-sim``, which is part of ``make checks`` and CI, shifts through the netlist written after detailed placement (``build/flow/place_detail.v``), which must be newer than the stitched database. ``make signoff`` also runs ``make scan-sim-final`` on the final netlist of the delivered database (the recovered netlist ``build/flow/recover.v``, set by ``CHECKS_FINAL_NETLIST``), after the clock tree, hold repair and recovery. Hold repair puts buffers and inverters on the scan inputs, so a chain's inversion in the final netlist can differ from the stitched one.
 
 Before each simulation ``scripts/scan_chains.py`` traces every chain in the netlist, from ``scan_in[i]`` through buffers and inverters to the ``SI`` pin of a scan flip-flop, from its ``QN`` to the next ``SI``, and on to ``scan_out[i]``. It writes the number of flip-flops and the inversion of each chain as plusargs (``+length0=489 +inverted0=1``). The tracer fails when a net leads to no scan input or to more than one, when it meets a cell without a model or a single-input cell that is not a plain buffer or inverter, on a loop, when a chain ends on another port or is missing, and when a scan flip-flop is on no chain. On the placed netlist the traced lengths must also equal the counts in the stitch log.
 
@@ -121,10 +126,10 @@ A chain fails if its length or inversion is missing from the plusargs or differs
      - no
    * - 15
      - ``ring_clk``
-     - 268
+     - 262
      - no
 
-All 16 chains pass on both netlists, with 7,610 flip-flops in all, and every traced length equals the stitched count. The chains of the placed netlist hold 38 buffers and no inverter. Those of the final netlist hold 672 buffers and 130 inverters, an even number on every chain, so every chain with an odd length inverts and no other does.
+On commit d15be6e all 16 chains pass on the placed and on the recovered netlist, with 7,604 flip-flops in all, and every traced length equals the stitched count. The chains of the placed netlist hold 38 buffers and no inverter. Those of the final netlist hold 709 buffers and 12 inverters, an even number on every chain, so every chain with an odd length inverts and no other does.
 
 Three fault targets plant a break in a copy of a netlist. ``make checks-faults`` runs ``scan-fault``, and the other two need the final netlist.
 
@@ -180,3 +185,5 @@ Checks of the flow
 ------------------
 
 Global placement stops when an endpoint is not timed (the scan inputs of the chains, which are stitched after this stage, aside), when an SRAM lies outside the die or on another, or when a name in the constraints matches nothing. The first two were seen to fail on a copy of the constraints without ``ring_clk`` (535 untimed endpoints) and on two SRAMs moved onto each other. The power-grid stage stops when a via of the grid could not be made or a supply net is not in one piece. ``make check_floorplan`` holds the placed layout to the floorplan and scan targets (utilization, SRAM orientation and south edge, buffer channels, keep-outs, pin sides, signal layers, chains), and ``make check_floorplan_test`` shows it failing on a committed bad layout with every expected complaint.
+
+The recovery stage stops when its start layout already misses a margin (``make recover-fault``, with a setup margin of 200 ps), and when shift mode misses a margin on a path without an exchanged cell. ``make leakage`` fails on a cell without a Liberty view of the corner (``make leakage-fault``, with a decap cell added to a copy of the DEF), so no cell's leakage is left out without a word. ``make vt-mix`` and ``make clock-report`` read any layout through ``MEASURE_DEF``; ``make signoff`` runs them on the frozen and on the recovered layout, and ``make back-faults`` shows both failing on a bad input.

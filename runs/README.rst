@@ -70,3 +70,39 @@ Each run that decided something about the layout has a record in this folder. Th
      - see record
      - 18,010
      - frozen outline of 354.24 x 88.56 um through the whole sign-off
+   * - :doc:`closure`
+     - sign-off
+     - +28.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 18,027
+     - translation registers narrowed; the rebuilt frozen layout signs off again
+   * - :doc:`worst_paths`
+     - sign-off
+     - +28.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 18,027
+     - twiddle multipliers limit setup, scan connections hold
+   * - :doc:`recovery`
+     - sign-off
+     - +11.5
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 18,027
+     - 8,338 cells to RVT, standard-cell leakage down 45% at SS; delivered
+   * - :doc:`release`
+     - release sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 18,027
+     - release 1.0 from a clean checkout
