@@ -47,7 +47,7 @@ The pixel input and ``clk`` are on the north edge, the pixel output on the south
 Power
 -----
 
-The block's grid ends in M9 straps in VDD and VSS pairs, 27 of each net. The M8 bridges inside the block join the M9 straps of one net only in twos, so the parent must strap over every M9 pin of the block, not feed it from a few points. The static drop inside the block is 0.78% (5.5 mV) with ideal supplies at the M9 pins, in the sign-off of the frozen layout (run record "Closure of the frozen layout"); the parent's own drop adds to it, and the two together must stay within 3% of the supply.
+The block's grid ends in M9 straps in VDD and VSS pairs, 27 of each net. The M8 bridges inside the block join the M9 straps of one net only in twos, so the parent must strap over every M9 pin of the block, not feed it from a few points. The static drop inside the block is 0.78% (5.5 mV) with ideal supplies at the M9 pins, in the sign-off of the recovered layout in the release run (run record "Release 1.0"); the parent's own drop adds to it, and the two together must stay within 3% of the supply.
 
 Clocks and resets
 -----------------
