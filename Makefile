@@ -2,8 +2,26 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 PYTHON ?= python3
-SIGNOFF_CONFIG := signoff/rubicon_rot.toml
 SIGNOFF_JOBS ?= 8
+
+# speed grade: release 1.0's by default, or GRADE=fast for the 1.125 GHz grade, which builds into a folder of its own
+# and takes its settings from flow/grade_fast.tcl
+GRADE ?=
+export GRADE
+ifeq ($(GRADE),)
+SIGNOFF_NAME := rubicon_rot
+FLOW_DIR := build/flow
+else
+SIGNOFF_NAME := rubicon_rot_$(GRADE)
+FLOW_DIR := build/$(GRADE)
+BACK_DIR := build/$(GRADE)/back
+CHECKS_DIR := build/$(GRADE)/checks
+RECOVER_VT_MIX := runs/$(GRADE)_recovery_vt_mix.txt
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+RECOVERY_CONFIG := signoff/$(SIGNOFF_NAME)_recovery.toml
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
+RECOVERY_OUT := build/signoff/$(SIGNOFF_NAME)-recovery
 
 include tools/flow.mk
 include tb/bench.mk
@@ -11,11 +29,17 @@ include tb/bench.mk
 -include tools/checks.mk
 -include tools/flow_back.mk
 -include $(wildcard tests/unit/*.mk)
+include scripts/view_checks.mk
+-include scripts/liberty_check.mk
 
-.PHONY: test model-test model-accuracy vectors signoff-ci early signoff layout_image
+.PHONY: test test-fast model-test model-accuracy vectors signoff-ci early signoff signoff-grade layout_image
 
 # checks of every landing
-test: model-test signoff-ci place_detail check_floorplan check_floorplan_test early checks equivalence
+test: model-test signoff-ci place_detail check_floorplan check_floorplan_test early checks equivalence test-fast
+
+# the faster grade's flow through placement, its floorplan check, early sign-off and the placed netlist's equivalence
+test-fast:
+	$(MAKE) --no-print-directory GRADE=fast place_detail check_floorplan early equivalence
 
 # reference model
 model-test:
@@ -33,19 +57,37 @@ signoff-ci:
 
 # constraints and taps on the placed layout
 early: place_detail
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place_detail.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place_detail.def --out build/signoff/$(SIGNOFF_NAME)-early
 
-# every level from a clean checkout to the recovered GDS and the hand-off views, the whole sign-off of the frozen
-# and the recovered layout, and the project's own checks on the recovered one, which is delivered
-signoff: final gds recover recover-gds views
-	$(MAKE) --no-print-directory signoff-full; echo $$? > build/signoff.status
-	$(MAKE) --no-print-directory signoff-recovery; echo $$? >> build/signoff.status
-	$(MAKE) --no-print-directory -k checks xprop-final scan-sim-final CHECKS_FINAL_NETLIST=$(FLOW_DIR)/recover.v; echo $$? >> build/signoff.status
-	@cat build/signoff.status | tr '\n' ' '; echo '(frozen sign-off, recovery sign-off, own checks)'
+# every level of both speed grades from a clean checkout: for each, the frozen layout to GDS, its threshold-voltage
+# recovery and the hand-off views, the whole sign-off of both layouts, and the project's own checks on the recovered
+# one, which is delivered; then the faster grade's abstract against release 1.0's
+signoff:
+	@mkdir -p build
+	$(MAKE) --no-print-directory signoff-grade GRADE=; echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory signoff-grade GRADE=fast; echo $$? >> build/signoff.status
+	$(MAKE) --no-print-directory lef-compare GRADE=fast; echo $$? >> build/signoff.status
+	@cat build/signoff.status | tr '\n' ' '; echo '(release 1.0, faster grade, pins of the two)'
 	@! grep -q -v '^0$$' build/signoff.status
 
-# picture of the delivered layout for the README, drawn wide and reduced to 900 pixels and 16 colours
+signoff-grade: final gds recover recover-gds views
+	@mkdir -p $(BACK_DIR)
+	$(MAKE) --no-print-directory signoff-full; echo $$? > $(BACK_DIR)/grade.status
+	$(MAKE) --no-print-directory signoff-recovery; echo $$? >> $(BACK_DIR)/grade.status
+	$(MAKE) --no-print-directory -k checks xprop-final scan-sim-final view-checks CHECKS_FINAL_NETLIST=$(FLOW_DIR)/recover.v; echo $$? >> $(BACK_DIR)/grade.status
+	@cat $(BACK_DIR)/grade.status | tr '\n' ' '; echo '(frozen sign-off, recovery sign-off, own checks) of $(SIGNOFF_NAME)'
+	@! grep -q -v '^0$$' $(BACK_DIR)/grade.status
+
+# picture of the delivered layout of the grade for the README, drawn wide and reduced to 900 pixels and 16 colours
+LAYOUT_IMAGE := doc/images/layout$(if $(GRADE),_$(GRADE)).png
+
 layout_image: $(FLOW_DIR)/recover.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(FLOW_DIR)/recover.png openroad -no_splash -exit flow/image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
-	convert $(FLOW_DIR)/recover.png -resize 900x -colors 16 PNG8:doc/images/layout.png
+	convert $(FLOW_DIR)/recover.png -resize 900x -colors 16 PNG8:$(LAYOUT_IMAGE)
+
+# release 1.0's pin positions, which the faster grade repeats, from release 1.0's floorplan
+.PHONY: pin-positions
+pin-positions:
+	$(MAKE) --no-print-directory floorplan GRADE=
+	$(PYTHON) scripts/pin_positions.py build/flow/floorplan.def > flow/pins_release_1_0.tcl

@@ -1,7 +1,7 @@
 set_units -time ps -capacitance fF
 
-# clk
-create_clock -name clk -period 941 [get_ports clk]
+# clk, at the period of the speed grade, which the flow's settings or the sign-off mode set
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # ring_clk
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
@@ -63,7 +63,7 @@ set_output_delay {*}$ring_edge -min 0 [get_ports scan_out[15]]
 
 # resets
 # rst_n is asynchronous and only feeds the first flop of its two-flop synchronizer, so it gets a bound of one clk period instead of a setup and hold check
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on rst_n, as above
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise, bounded by one ring_clk period
@@ -74,7 +74,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # clock crossings
 # each crossing is bounded by one period of its destination clock, and none has a hold check
 # commit request, ring_clk to clk: a level into a two-flop synchronizer
-set_max_delay 941 -ignore_clock_latency -to [get_pins u_ctrl.u_commit_sync.meta*/D]
+set_max_delay $clk_period -ignore_clock_latency -to [get_pins u_ctrl.u_commit_sync.meta*/D]
 set_false_path -hold -to [get_pins u_ctrl.u_commit_sync.meta*/D]
 # commit acknowledge, clk to ring_clk: a level into a two-flop synchronizer
 set_max_delay 4000 -ignore_clock_latency -to [get_pins u_ring.u_ack_sync.meta*/D]
@@ -83,5 +83,5 @@ set_false_path -hold -to [get_pins u_ring.u_ack_sync.meta*/D]
 set_max_delay 4000 -ignore_clock_latency -to [get_pins u_ring.u_flag_sync.meta*/D]
 set_false_path -hold -to [get_pins u_ring.u_flag_sync.meta*/D]
 # commit set, ring_clk to clk: the bus is sampled only while the synchronized request is high, and it is held stable from two clk edges before that until the acknowledge returns
-set_max_delay 941 -ignore_clock_latency -from [get_cells u_ring.commit_set*] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_ring.commit_set*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_ring.commit_set*] -to [get_clocks clk]

@@ -51,16 +51,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # other pins
-foreach {side patterns} $pin_sides {
-  set ports [get_ports [lsearch -all -inline -not -glob $patterns scan_*]]
-  if {[dict exists $pin_spans $side]} {
-    lassign [dict get $pin_spans $side] begin end
-    set_io_pin_constraint -pin_names $ports -region $side:$begin-$end
-  } else {
-    set_io_pin_constraint -pin_names $ports -region $side:*
+# the pin placer orders pins by the netlist, so a grade that must fit release 1.0's place on the chip repeats
+# release 1.0's positions from a list instead
+if {[info exists pin_positions]} {
+  source $pin_positions
+} else {
+  foreach {side patterns} $pin_sides {
+    set ports [get_ports [lsearch -all -inline -not -glob $patterns scan_*]]
+    if {[dict exists $pin_spans $side]} {
+      lassign [dict get $pin_spans $side] begin end
+      set_io_pin_constraint -pin_names $ports -region $side:$begin-$end
+    } else {
+      set_io_pin_constraint -pin_names $ports -region $side:*
+    }
   }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
 
 # taps
 # every row piece gets a tap cell at each end, which also covers the short rows in the buffer channels

@@ -6,12 +6,9 @@ set step $::env(RECOVER_STEP)
 set report_dir $flow_dir/reports/recover
 file mkdir $report_dir
 
-# margins on the script's slack, which reads the router's extraction where sign-off extracts afresh
-# on the signed-off layout the script read 26.2 ps of setup at SS where sign-off read 30.5, and 10.2 ps of hold at FF for 10.3,
-# but endpoint by endpoint the script was up to 7.5 ps kinder on setup (at 258 ps of slack) and 7.3 ps on hold,
-# so both margins are 8 ps
-set setup_margin [expr {[info exists ::env(RECOVER_SETUP_MARGIN)] ? $::env(RECOVER_SETUP_MARGIN) : 8.0}]
-set hold_margin [expr {[info exists ::env(RECOVER_HOLD_MARGIN)] ? $::env(RECOVER_HOLD_MARGIN) : 8.0}]
+# margins on the script's slack, from the grade's settings unless a fault run sets its own
+set setup_margin [expr {[info exists ::env(RECOVER_SETUP_MARGIN)] ? $::env(RECOVER_SETUP_MARGIN) : $recover_setup_margin}]
+set hold_margin [expr {[info exists ::env(RECOVER_HOLD_MARGIN)] ? $::env(RECOVER_HOLD_MARGIN) : $recover_hold_margin}]
 
 # a net of at least this span in um counts as a long wire, about the width of a tile buffer
 set long_wire_um 40.0
@@ -412,5 +409,22 @@ switch $step {
       puts "recover: FAIL: the recovered layout misses the margins: $end_line"
       exit 1
     }
+  }
+
+  correlate {
+    # the start layout's slack at each endpoint as this stage reads it, setup at SS and hold at FF, to be set
+    # against sign-off's own table of the same layout
+    read_timing $start_dir/final.odb $start_dir/final.spef constraints/func.sdc
+    set out [open $report_dir/stage_slack.tsv w]
+    foreach {check delay scene limit} {setup max SS 300.0 hold min FF 100.0} {
+      set paths [find_timing_paths -path_delay $delay -scenes $scene -slack_max $limit -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach path $paths {
+        set pin [get_property $path endpoint]
+        puts $out [join [list $check [get_full_name $pin] [format %.2f [get_property $path slack]]] \t]
+      }
+      puts "recover: $check: [llength $paths] endpoints under $limit ps at $scene"
+    }
+    close $out
   }
 }

@@ -1,3 +1,6 @@
+# clk period in ps, release 1.0's grade
+set clk_period 941
+
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -77,3 +80,17 @@ set scan_en_buffer BUFx4_ASAP7_75t_R
 # routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# threshold-voltage recovery
+# margins on the recovery's own slack, which reads the router's extraction where sign-off extracts afresh
+# on release 1.0's earlier layout the recovery read 26.2 ps of setup at SS where sign-off read 30.5, and 10.2 ps of
+# hold at FF for 10.3, but endpoint by endpoint it was up to 7.5 ps kinder on setup (at 258 ps of slack) and
+# 7.3 ps on hold, so both margins are 8 ps
+set recover_setup_margin 8.0
+set recover_hold_margin 8.0
+
+# speed grade
+# a grade other than release 1.0's sets its own values in flow/grade_NAME.tcl, read last so that they win
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/grade_$::env(GRADE).tcl
+}

@@ -13,6 +13,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { clk_period = "941" }
 
 [[mode]]
 name = "shift"
