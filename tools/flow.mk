@@ -9,6 +9,7 @@ else
 RTL_FILES := rtl/rot_pkg.sv $(filter-out rtl/rot_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 RTL_INCLUDES := $(wildcard rtl/*.svh)
+SETTINGS := flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 
 SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -35,7 +36,7 @@ flow: place_detail
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,gatesyn,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl flow/settings.tcl)
+	$(call stamp,$@,gatesyn,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl $(SETTINGS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTH) gatesyn tools/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
@@ -47,32 +48,32 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # layout stages, each from the database of the one before
 # a stage depends on its stamp alone, so it runs again only when the content of its inputs changes
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$@,laypnr,$(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl)
+	$(call stamp,$@,laypnr,$(NETLIST) $(SETTINGS) $(wildcard flow/pins_*.tcl) flow/floorplan.tcl flow/scan_swap.tcl)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	$(LAYPNR) flow/floorplan.tcl > $(FLOW_LOGS)/floorplan.log 2>&1 || { tail -30 $(FLOW_LOGS)/floorplan.log; exit 1; }
 
 $(FLOW_DIR)/pdn.sha: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/floorplan.odb constraints/func.sdc flow/settings.tcl flow/pdn.tcl)
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/floorplan.odb constraints/func.sdc $(SETTINGS) flow/pdn.tcl)
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
 	$(LAYPNR) flow/pdn.tcl > $(FLOW_LOGS)/pdn.log 2>&1 || { tail -30 $(FLOW_LOGS)/pdn.log; exit 1; }
 
 $(FLOW_DIR)/place_global.sha: $(FLOW_DIR)/pdn.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/pdn.odb constraints/func.sdc flow/settings.tcl flow/place_global.tcl)
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/pdn.odb constraints/func.sdc $(SETTINGS) flow/place_global.tcl)
 
 $(FLOW_DIR)/place_global.odb: $(FLOW_DIR)/place_global.sha
 	$(LAYPNR) flow/place_global.tcl > $(FLOW_LOGS)/place_global.log 2>&1 || { tail -30 $(FLOW_LOGS)/place_global.log; exit 1; }
 	@! grep -E "STA-036[0-9]|not found" $(FLOW_LOGS)/place_global.log || { echo "place_global: a constraint matches nothing"; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/scan_stitch.sha: $(FLOW_DIR)/place_global.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/place_global.odb flow/settings.tcl flow/scan_stitch.tcl)
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/place_global.odb $(SETTINGS) flow/scan_stitch.tcl)
 
 $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/scan_stitch.sha
 	$(LAYPNR) flow/scan_stitch.tcl > $(FLOW_LOGS)/scan_stitch.log 2>&1 || { tail -30 $(FLOW_LOGS)/scan_stitch.log; exit 1; }
 
 $(FLOW_DIR)/place_detail.sha: $(FLOW_DIR)/scan_stitch.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/scan_stitch.odb constraints/func.sdc flow/settings.tcl flow/place_detail.tcl)
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/scan_stitch.odb constraints/func.sdc $(SETTINGS) flow/place_detail.tcl)
 
 $(FLOW_DIR)/place_detail.odb: $(FLOW_DIR)/place_detail.sha
 	$(LAYPNR) flow/place_detail.tcl > $(FLOW_LOGS)/place_detail.log 2>&1 || { tail -30 $(FLOW_LOGS)/place_detail.log; exit 1; }

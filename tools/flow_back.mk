@@ -9,7 +9,7 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_OUT ?= build/signoff/rubicon_rot
 
 BACK_LAYPNR := FLOW_DIR=$(FLOW_DIR) laypnr -threads $(BACK_THREADS) -no_splash -exit
-BACK_COMMON := constraints/func.sdc flow/settings.tcl flow/corners.tcl
+BACK_COMMON := constraints/func.sdc $(SETTINGS) flow/corners.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: cts route_global route_detail eco final gds views signoff-full signoff-recovery vt-mix clock-report back-faults vt-mix-fault clock-report-fault
@@ -144,7 +144,7 @@ clock-report: $(addprefix $(CLOCK_DIR)/clock_,$(addsuffix .rpt,$(CLOCK_CORNERS))
 # whole sign-off of each layout, then the project's own measurements, which run even when sign-off fails
 # the sign-off command stands on a line of its own, since make -n runs every line that calls make
 SIGNOFF_FLAGS ?= --release
-RECOVERY_CONFIG := signoff/rubicon_rot_recovery.toml
+RECOVERY_CONFIG ?= signoff/rubicon_rot_recovery.toml
 RECOVERY_OUT ?= build/signoff/rubicon_rot-recovery
 
 signoff-full: final gds
@@ -186,7 +186,7 @@ RECOVER_REPORTS := $(FLOW_DIR)/reports/recover
 RECOVER_VT_MIX ?= runs/recovery_vt_mix.txt
 LEAKAGE_CORNERS := SS TT
 
-.PHONY: recover recover-gds leakage recover-vt-mix recover-faults recover-fault leakage-fault
+.PHONY: recover recover-gds leakage recover-vt-mix recover-correlate recover-faults recover-fault leakage-fault
 
 recover: $(FLOW_DIR)/recover.odb
 recover-gds: $(FLOW_DIR)/recover.gds
@@ -225,6 +225,13 @@ $(RECOVER_REPORTS)/leakage_%.rpt: scripts/leakage_report.tcl $(FLOW_DIR)/recover
 	  LEAKAGE_CORNER=$(word 2,$(subst _, ,$*)) LEAKAGE_REPORT=$@ \
 	  openroad -threads 1 -no_splash -exit scripts/leakage_report.tcl > $(@D)/leakage_$*.log 2>&1 || { tail -5 $(@D)/leakage_$*.log; exit 1; }
 	@cat $@
+
+# the start layout's endpoint slack as the recovery reads it, against sign-off's table of the same layout
+recover-correlate: $(RECOVER_FROM)/final.odb
+	@mkdir -p $(FLOW_LOGS)
+	RECOVER_STEP=correlate $(RECOVER_LAYPNR) flow/recover.tcl > $(FLOW_LOGS)/recover_correlate.log 2>&1 || { tail -30 $(FLOW_LOGS)/recover_correlate.log; exit 1; }
+	@grep "^recover:" $(FLOW_LOGS)/recover_correlate.log
+	$(PYTHON) scripts/slack_correlation.py $(RECOVER_REPORTS)/stage_slack.tsv $(SIGNOFF_OUT)/timing/func/SS/sta.tsv $(SIGNOFF_OUT)/timing/func/FF/sta.tsv
 
 # Vt mix of the recovered layout, written as a record to commit
 recover-vt-mix: $(FLOW_DIR)/recover.odb
