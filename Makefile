@@ -32,7 +32,7 @@ include tb/bench.mk
 include scripts/view_checks.mk
 -include scripts/liberty_check.mk
 
-.PHONY: test test-fast model-test model-accuracy vectors signoff-ci early signoff signoff-grade layout_image
+.PHONY: test test-fast model-test model-accuracy vectors signoff-ci early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image
 
 # checks of every landing
 test: model-test signoff-ci place_detail check_floorplan check_floorplan_test early checks equivalence test-fast
@@ -62,13 +62,19 @@ early: place_detail
 # every level of both speed grades from a clean checkout: for each, the frozen layout to GDS, its threshold-voltage
 # recovery and the hand-off views, the whole sign-off of both layouts, and the project's own checks on the recovered
 # one, which is delivered; then the faster grade's abstract against release 1.0's
+# the two grades run side by side, each with its own build folder and sign-off runs of 8 jobs
 signoff:
 	@mkdir -p build
-	$(MAKE) --no-print-directory signoff-grade GRADE=; echo $$? > build/signoff.status
-	$(MAKE) --no-print-directory signoff-grade GRADE=fast; echo $$? >> build/signoff.status
+	$(MAKE) --no-print-directory -j 2 -k signoff-release-1.0 signoff-fast; echo $$? > build/signoff.status
 	$(MAKE) --no-print-directory lef-compare GRADE=fast; echo $$? >> build/signoff.status
-	@cat build/signoff.status | tr '\n' ' '; echo '(release 1.0, faster grade, pins of the two)'
+	@cat build/signoff.status | tr '\n' ' '; echo '(both grades, pins of the faster grade against release 1.0)'
 	@! grep -q -v '^0$$' build/signoff.status
+
+signoff-release-1.0:
+	$(MAKE) --no-print-directory signoff-grade GRADE=
+
+signoff-fast:
+	$(MAKE) --no-print-directory signoff-grade GRADE=fast
 
 signoff-grade: final gds recover recover-gds views
 	@mkdir -p $(BACK_DIR)

@@ -27,10 +27,6 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_max_skew 25
-set clock_cluster_size 24
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -apply_ndr half
 

@@ -77,6 +77,12 @@ set utilization_limit 0.70
 set scan_en_fanout 24
 set scan_en_buffer BUFx4_ASAP7_75t_R
 
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 25
+set clock_cluster_size 24
+
 # routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
