@@ -27,7 +27,7 @@ def read_signoff(path, check):
     with open(path) as signoff:
         for line in signoff:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack" or len(fields) < 6 or fields[1] != delay or fields[2] != check:
+            if fields[0] != "slack" or len(fields) < 6 or fields[1] != delay or fields[2] not in (check, f"output {check}"):
                 continue
             endpoint = fields[5].replace("\\", "")
             value = float(fields[4]) * 1000.0
