@@ -27,3 +27,17 @@ rubicon_rot-recovery,setup_slack_ns,0.011536
 rubicon_rot-recovery,synth_cells,40165
 rubicon_rot-recovery,timed_endpoints,32772
 rubicon_rot-recovery,wire_length_um,234014
+rubicon_rot_fast,bench_tile_cycles,12612
+rubicon_rot_fast,cell_area_um2,6654.05
+rubicon_rot_fast,core_area_um2,31371.5
+rubicon_rot_fast,die_area_um2,31371.5
+rubicon_rot_fast,excepted_endpoints,396
+rubicon_rot_fast,exceptions,26
+rubicon_rot_fast,hold_slack_ns,0.007699
+rubicon_rot_fast,max_delays_ns,14.888
+rubicon_rot_fast,period_ns,0.888
+rubicon_rot_fast,power_mw,83.4077
+rubicon_rot_fast,setup_slack_ns,0.026586
+rubicon_rot_fast,synth_cells,40888
+rubicon_rot_fast,timed_endpoints,32772
+rubicon_rot_fast,wire_length_um,233449
