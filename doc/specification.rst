@@ -186,7 +186,7 @@ Every line of every pass has the same latency, set by the pipeline. The table gi
    * - line latency ``L``
      - 169
 
-With ``L`` = 169 the tile period is 12,612 cycles (3 x 4,096 - 14 + 2 x 169), or 324.8 Mpixel/s of input and 248.7 Mpixel/s of output at 1.0625 GHz.
+With ``L`` = 169 the tile period is 12,612 cycles (3 x 4,096 - 14 + 2 x 169), or 345.1 Mpixel/s of input and 264.2 Mpixel/s of output at 1.0625 GHz.
 
 Floorplan
 ---------
@@ -220,7 +220,66 @@ The statement of work estimates about 50,000 placed cells. The sign-off limits h
 Clocking
 --------
 
-``clk`` enters on the north edge over the engine and drives one balanced tree. The SRAM clock pins hang on an earlier branch than the registers that capture their data and drive their inputs, so the SRAMs' 50 ps input hold is met by skew and not by delay cells. The skew of ``clk`` between registers must stay within 5% of the period (47 ps) at every corner, which the project's clock report (``make clock-report``) checks on the final layout along with the insertion delay and the SRAMs' lead. ``ring_clk`` drives the ring node alone and is asynchronous to ``clk``. Four signals cross between the domains: the commit request, the acknowledge and the ``clk`` reset flag, each through a two-flip-flop synchronizer, and the commit set, which is stable whenever the synchronized request that qualifies it is high. Clock gates (the kit's ICG cell) gate the input unit's lanes, the read captures, the output serializer, the shadow set and the idle engine, and each is held open while its domain is in reset and while ``scan_en`` is high. In shift mode both clocks run at 100 MHz and every flip-flop is on one of 16 scan chains, 15 on ``clk`` and one on ``ring_clk``.
+``clk`` enters on the north edge over the engine and drives one balanced tree. The SRAM clock pins hang on an earlier branch than the registers that capture their data and drive their inputs, so the SRAMs' 50 ps input hold is met by skew and not by delay cells. The skew of ``clk`` between registers must stay within 5% of the period (47 ps, and 44 ps in the faster grade) at every corner, which the project's clock report (``make clock-report``) checks on the final layout along with the insertion delay and the SRAMs' lead. ``ring_clk`` drives the ring node alone and is asynchronous to ``clk``. Four signals cross between the domains: the commit request, the acknowledge and the ``clk`` reset flag, each through a two-flip-flop synchronizer, and the commit set, which is stable whenever the synchronized request that qualifies it is high. Clock gates (the kit's ICG cell) gate the input unit's lanes, the read captures, the output serializer, the shadow set and the idle engine, and each is held open while its domain is in reset and while ``scan_en`` is high. In shift mode both clocks run at 100 MHz and every flip-flop is on one of 16 scan chains, 15 on ``clk`` and one on ``ring_clk``.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL: release 1.0 with ``clk`` at 941 ps, and a faster grade at 888 ps, which is 1.125 GHz rounded down to a whole picosecond. Function, cycle counts, outline, pins and power pins are the same in both, so the faster grade drops into the same place on the chip. The neighbours' delays do not shrink with the clock, so the port budgets stay those of release 1.0 in absolute time, and less of each period is left inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Budget
+     - Release 1.0
+     - Faster grade
+   * - ``clk`` period
+     - 941 ps
+     - 888 ps
+   * - setup and hold uncertainty
+     - 28 ps, 8 ps
+     - 28 ps, 8 ps
+   * - pixel input delay, and what is left inside (period less delay and setup uncertainty)
+     - 425 ps, 488 ps
+     - 425 ps, 435 ps
+   * - output delay, and what is left inside
+     - 375 ps, 538 ps
+     - 375 ps, 485 ps
+   * - bound on ``rst_n`` and on the crossings into ``clk``
+     - 941 ps
+     - 888 ps
+   * - ``clk`` skew between registers (5% of the period)
+     - 47 ps
+     - 44 ps
+   * - SRAM power at one access per cycle, for IR analysis
+     - 4.0 mW
+     - 4.24 mW
+   * - tile period of 12,612 cycles
+     - 11.87 us
+     - 11.20 us
+   * - input and output pixel rate
+     - 345.1, 264.2 Mpixel/s
+     - 365.7, 280.0 Mpixel/s
+
+The faster grade needs no change to the RTL. Release 1.0's RTL and flow at 888 ps met the clock after placement, with ideal clocks but with scan flip-flops, clock gates, OCV and uncertainty in, by 1.2 ps, and after routing by 16.8 ps (run record "Faster speed grade"), so no path called for an RTL change and the grade carries no parameter or patch. Its netlists are proven equal to the same RTL as release 1.0's.
+
+What differs stands in ``flow/grade_fast.tcl``, which the flow reads after ``flow/settings.tcl`` when ``make`` is given ``GRADE=fast``, and in the grade's sign-off configurations and design description, which carry the same period for sign-off. The grade builds into ``build/fast``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Why
+   * - ``clk`` period of 888 ps
+     - the grade's target. The SDC takes the period from the settings, or from the sign-off mode's variables, and uses it for the clock and for the bounds on ``rst_n`` and the crossings into ``clk``
+   * - pin positions from ``flow/pins_release_1_0.tcl``
+     - the pin placer orders pins by the netlist, so a new netlist moves them. The list is generated from release 1.0's floorplan (``make pin-positions``), and the grade's LEF is compared with release 1.0's (``make lef-compare``)
+   * - clock buffers BUFx8 and BUFx12 only
+     - with BUFx4 the tree builder drove the 40 um nets of the west branch with it, and after routing the input buffers' registers were clocked 30 ps after the rest: 44.7 ps of skew at SS against 44.4 ps
+   * - recovery margins
+     - set from the correlation between the recovery's slack and sign-off's on the grade's own frozen layout (section Threshold-voltage recovery)
 
 Threshold-voltage recovery
 --------------------------

@@ -187,3 +187,14 @@ Checks of the flow
 Global placement stops when an endpoint is not timed (the scan inputs of the chains, which are stitched after this stage, aside), when an SRAM lies outside the die or on another, or when a name in the constraints matches nothing. The first two were seen to fail on a copy of the constraints without ``ring_clk`` (535 untimed endpoints) and on two SRAMs moved onto each other. The power-grid stage stops when a via of the grid could not be made or a supply net is not in one piece. ``make check_floorplan`` holds the placed layout to the floorplan and scan targets (utilization, SRAM orientation and south edge, buffer channels, keep-outs, pin sides, signal layers, chains), and ``make check_floorplan_test`` shows it failing on a committed bad layout with every expected complaint.
 
 The recovery stage stops when its start layout already misses a margin (``make recover-fault``, with a setup margin of 200 ps), and when shift mode misses a margin on a path without an exchanged cell. ``make leakage`` fails on a cell without a Liberty view of the corner (``make leakage-fault``, with a decap cell added to a copy of the DEF), so no cell's leakage is left out without a word. ``make vt-mix`` and ``make clock-report`` read any layout through ``MEASURE_DEF``; ``make signoff`` runs them on the frozen and on the recovered layout, and ``make back-faults`` shows both failing on a bad input.
+
+Checks of the hand-off views
+----------------------------
+
+``make signoff`` checks the LEF and the Liberty views of each grade's delivered database, which sign-off does not read. Both read the views as built and never rebuild them, so a missing view fails the check.
+
+``make lef-check`` compares the abstract with the DEF that it was written from: the outline, and each signal pin's name, direction, layer and shape. For each supply net the M9 shapes must equal the DEF's M9 stripes, since the parent connects to those, and every M1 and M2 shape of the supply pins must lie on a supply wire of the DEF. Obstructions are not compared. ``make lef-compare`` holds the faster grade's abstract to release 1.0's: the outline and every pin, supplies included, with its direction, use, layers and shapes. ``make lef-faults`` moves the ``clk`` pin by 0.96 um in a copy of the abstract, and both checks must then fail on that pin.
+
+``make liberty-check`` reads each corner's Liberty view in OpenSTA around a wrapper with the port budgets of the functional constraints (without driving cells and without the lines that name inner pins), and times the same ports flat on the delivered DEF with its extraction at the same corner. For each input it takes the setup and hold figure that an arc holds (data delay plus setup or hold margin, less the capture clock's latency), and for each output the clock-to-output time from the clock port, largest and smallest, each for rise and fall and each clock. A figure fails when the view is more than 5 ps kinder than flat timing, or more than 25 ps harsher. The integration notes give the measured differences. Ports that cannot be compared are listed in the report with their reason: the clock inputs, the resets, which are bounded by a maximum delay and not timed against a clock, unread inputs, ``scan_en`` and constant outputs. ``make liberty-check-fault`` checks the FF view against SS flat timing, and a copy of the SS view with one setup arc lowered by 30 ps, and both must fail with the planted figure.
+
+Each figure is compared at one point of the view's tables only, zero input slew and the 5 fF output load of the constraints, so the rest of each table is not checked.

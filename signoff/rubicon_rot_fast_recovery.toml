@@ -76,8 +76,8 @@ from = ["u_ring.commit_set"]
 to = ["u_ctrl.active"]
 reason = "the commit set changes only in a commit, which is refused while the request or the synchronized acknowledge is high, so it is stable whenever the synchronized request that enables its copy is high"
 
-# the recovery must lower leakage below the frozen layout's 1.093 mW at TT (sign-off's power check, same workload);
-# the eight SRAMs' typical view holds 1.031 mW of it at every corner
+# the recovery must lower leakage below the grade's frozen layout's 1.073 mW at TT (sign-off's power check, same
+# workload); the eight SRAMs' typical view holds 1.031 mW of it at every corner
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.08
+max = 1.07
