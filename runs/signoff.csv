@@ -41,3 +41,17 @@ rubicon_rot_fast,setup_slack_ns,0.026586
 rubicon_rot_fast,synth_cells,40888
 rubicon_rot_fast,timed_endpoints,32772
 rubicon_rot_fast,wire_length_um,233449
+rubicon_rot_fast-recovery,bench_tile_cycles,12612
+rubicon_rot_fast-recovery,cell_area_um2,6654.05
+rubicon_rot_fast-recovery,core_area_um2,31371.5
+rubicon_rot_fast-recovery,die_area_um2,31371.5
+rubicon_rot_fast-recovery,excepted_endpoints,396
+rubicon_rot_fast-recovery,exceptions,26
+rubicon_rot_fast-recovery,hold_slack_ns,0.007694
+rubicon_rot_fast-recovery,max_delays_ns,14.888
+rubicon_rot_fast-recovery,period_ns,0.888
+rubicon_rot_fast-recovery,power_mw,83.1636
+rubicon_rot_fast-recovery,setup_slack_ns,0.011095
+rubicon_rot_fast-recovery,synth_cells,40888
+rubicon_rot_fast-recovery,timed_endpoints,32772
+rubicon_rot_fast-recovery,wire_length_um,233449

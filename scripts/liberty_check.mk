@@ -6,8 +6,8 @@ LIBCHECK_CORNERS := SS TT FF
 LIBCHECK_THREADS ?= 4
 
 # limits of the view against flat timing, in ps
-# on release 1.0 every figure agreed within 2.3 ps, except the hold arcs of m_axis_tready, which the views made
-# 9.6 (FF) to 19.6 ps (SS) harsher than flat timing. An optimistic arc can hide a violation at the top, while a
+# on both grades every figure agreed within 5.1 ps, except the hold arcs of m_axis_tready, which the views made
+# 6.8 (FF) to 19.6 ps (SS) harsher than flat timing. An optimistic arc can hide a violation at the top, while a
 # pessimistic one only costs margin, so the two sides have limits of their own.
 LIBCHECK_OPTIMISM ?= 5
 LIBCHECK_PESSIMISM ?= 25
@@ -59,7 +59,11 @@ liberty-check-fault:
 	  $(VIEW_DIR)/rubicon_rot_SS.lib > $(LIBCHECK_FAULT_DIR)/arc/rubicon_rot_SS.lib
 	@$(call libcheck_view,$(LIBCHECK_FAULT_DIR)/arc/rubicon_rot_SS.lib,$(LIBCHECK_FAULT_DIR)/arc/view_SS.txt)
 	@! $(call libcheck_compare,$(LIBCHECK_FAULT_DIR)/arc,SS) > $(LIBCHECK_FAULT_DIR)/arc/compare.log
-	@grep -m 1 -E '^FAIL SS s_axis_tvalid setup_rise \(clk\): view -?[0-9.]+ ps, flat -?[0-9.]+ ps, difference -(29|30)\.[0-9]+ ps, optimistic' \
+	@grep -m 1 -E '^FAIL SS s_axis_tvalid setup_rise \(clk\): view -?[0-9.]+ ps, flat -?[0-9.]+ ps, difference -[0-9.]+ ps, optimistic' \
 	  $(LIBCHECK_FAULT_DIR)/arc/liberty_check.rpt
+	@$(call libcheck_view,$(VIEW_DIR)/rubicon_rot_SS.lib,$(LIBCHECK_FAULT_DIR)/arc/view_unedited.txt)
+	@awk '$$1 == "figure" && $$2 == "s_axis_tvalid" && $$3 == "setup_rise" { value[FILENAME] = $$5 } \
+	  END { lowered = value[ARGV[1]] - value[ARGV[2]]; printf "s_axis_tvalid setup_rise lowered by %.2f ps in the copy\n", lowered; \
+	  exit !(lowered > 29.5 && lowered < 30.5) }' $(LIBCHECK_FAULT_DIR)/arc/view_unedited.txt $(LIBCHECK_FAULT_DIR)/arc/view_SS.txt
 	@test $$(grep -c '^FAIL SS ' $(LIBCHECK_FAULT_DIR)/arc/liberty_check.rpt) -eq 1
 	@echo "PASS liberty-check-fault: fails on the FF view against SS flat timing, and on an s_axis_tvalid setup arc made 30 ps smaller"
