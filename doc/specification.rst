@@ -286,6 +286,6 @@ Threshold-voltage recovery
 
 The layout that passes sign-off is the frozen one, and the delivered database is made from it by a recovery stage of the flow (``flow/recover.tcl``, ``make recover``). The stage reads a copy of the signed-off routed database and its extracted parasitics and writes its own database, DEF, netlist and parasitics, and ``make recover-gds`` merges its GDS as for the frozen layout. It only exchanges masters: a cell on an LVT or SLVT master moves to the RVT master of the same name when that master has the same size, pins and metal obstructions, so no cell moves and no wire changes. Cells of the clock network (clock buffers, inverters and gates), taps, fillers and the SRAMs stay as they are, so the clock tree and its balance stay as signed off.
 
-Cells are tried in order of their worst setup slack, largest first, in batches that double after a batch that keeps the margins and halve after one that breaks them; a single cell that breaks them, or one within 2 ps of the setup margin, is refused. Each batch is timed in func mode at SS for setup and at FF for hold, with the routed parasitics. Shift mode is then timed in a session of its own, and any exchanged cell on a shift path that misses a margin is put back. The margins are 8 ps of setup and 8 ps of hold on the stage's own timing: on the signed-off layout that timing was up to 7.5 ps kinder than sign-off's on single endpoints, for setup and for hold, although it read the worst setup endpoint lower than sign-off.
+Cells are tried in order of their worst setup slack, largest first, in batches that double after a batch that keeps the margins and halve after one that breaks them; a single cell that breaks them, or one within 2 ps of the setup margin, is refused. Each batch is timed in func mode at SS for setup and at FF for hold, with the routed parasitics. Shift mode is then timed in a session of its own, and any exchanged cell on a shift path that misses a margin is put back. The margins are 8 ps of setup and 8 ps of hold on the stage's own timing in release 1.0: on the signed-off layout that timing was up to 7.5 ps kinder than sign-off's on single endpoints, for setup and for hold, although it read the worst setup endpoint lower than sign-off. The faster grade keeps 8 ps of setup and 5 ps of hold, set from the same comparison on its own frozen layout (``make recover-correlate``), where the stage was up to 6.6 ps kinder on setup and 9.1 ps on hold; its hold margin sits under the start layout's 5.8 ps, because an exchange to RVT only slows data paths.
 
 The recovered layout has its own sign-off configuration (``signoff/rubicon_rot_recovery.toml``) with the same limits, which holds logic, placement, clock tree, pins, pin order, outline and every signal layer frozen against the signed-off final layout, and adds a goal on leakage. ``make recover-vt-mix`` writes its Vt mix, and ``make leakage`` reports leakage and total power of both layouts at SS and TT with the same activity.

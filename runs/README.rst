@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something about the layout has a record in this folder. The flow writes its databases, reports and logs to ``build/flow``, and the tools behind each step are listed in ``tools/README.rst``.
+Each run that decided something about the layout has a record in this folder. The flow writes its databases, reports and logs to ``build/flow``, and those of the faster grade to ``build/fast``; the tools behind each step are listed in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +106,30 @@ Each run that decided something about the layout has a record in this folder. Th
      - see record
      - 18,027
      - release 1.0 from a clean checkout
+   * - :doc:`fast_grade`, first run
+     - sign-off
+     - +21.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 18,026
+     - 888 ps met with release 1.0's RTL; ``clk`` skew 44.7 ps against 44.4
+   * - :doc:`fast_grade`, second run
+     - sign-off
+     - +26.6
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 18,050
+     - clock tree without BUFx4, skew 24.4 ps; the grade's frozen layout
+   * - :doc:`fast_grade`, recovery
+     - sign-off
+     - +11.1
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 18,050
+     - 8,114 cells to RVT, standard-cell leakage down 30% at SS; delivered

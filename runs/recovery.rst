@@ -118,4 +118,14 @@ The stage's setup of 8.0 ps read 11.5 ps at sign-off, in line with the correlati
 Not checked
 -----------
 
-Hold at SS and setup at TT and FF are not gated inside the stage, only by sign-off. The stage's slack correlation was taken on the earlier layout and not measured again endpoint by endpoint on the rebuilt one.
+Hold at SS and setup at TT and FF are not gated inside the stage, only by sign-off.
+
+The correlation was later measured again on the rebuilt frozen layout with ``make recover-correlate`` (commit b3a0ce4, against sign-off's tables of the recorded run of that layout). The stage was at most 1.5 ps kinder than sign-off on setup (at 290 ps of slack) and at least 4.3 ps stricter on every endpoint under 50 ps, and at most 6.0 ps kinder on hold (3.3 ps under 50 ps), so the 8 ps margins cover the delivered layout too:
+
+.. code-block:: text
+
+   check         range endpoints stage worst  sign-off kinder max kinder at  endpoint
+   setup           all      1701        19.7      28.9        1.5     290.5  u_out_trim.skid_pixel[6]$_DFFE_PP_/D
+   setup       < 50 ps        52        19.7      28.9       -4.3      46.9  u_engine.u_forward.g_stage[4]...u_multiply.re_high[17]$_DFF_P_/D
+   hold            all     15673         9.1       8.8        6.0      82.2  u_engine.u_phase_gen.shear_low[3]$_DFF_P_/D
+   hold        < 50 ps     13023         9.1       8.8        3.3      47.4  u_ring.ring_out_data[20]$_DFFE_PP_/SI

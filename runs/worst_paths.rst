@@ -93,3 +93,64 @@ What limits the clock
 ---------------------
 
 The clock is limited by the first half of the twiddle multipliers, and the layout adds no long wire or skew to it: the same paths lead at synthesis and after routing. What would be tried next, in this order, is to copy the stored coefficient register so that no copy drives more than about ten partial-product gates, since that fan-out now costs 90 to 150 ps, and then to move the multiplier's register split so that its first half ends a few carry-save levels earlier. Both are RTL changes, and neither was tried. Hold is limited by scan connections between leaf buffers; stitching the chains in the order of the clock leaves would take that away. The recovery keeps 8 ps of setup and hold as read by its own timing, which sits 9 ps below sign-off on the worst setup path of this layout (19.7 ps against 28.9 ps) and within 1 ps on the worst hold path (9.1 ps against 8.8 ps).
+
+Faster grade
+------------
+
+The paths below are from the whole sign-off of the faster grade's frozen layout at 888 ps (``signoff run signoff/rubicon_rot_fast.toml -j 8 --record`` on commit 0010a5f, run record "Faster speed grade").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 8 10
+
+   * - Check
+     - Start
+     - End
+     - Slack
+     - Dominated by
+   * - setup, SS
+     - ``u_engine.u_forward.g_stage[2]...u_twiddle.stored[2]``
+     - ``...u_twiddle.u_multiply.re_low[22]``
+     - 26.6
+     - twiddle multiplier
+   * - setup, SS
+     - ``u_engine.u_forward.g_stage[4]...u_twiddle.stored[25]``
+     - ``...u_twiddle.u_multiply.re_high[21]``
+     - 26.7
+     - twiddle multiplier
+   * - setup, SS
+     - ``u_engine.u_forward.g_stage[2]...u_twiddle.stored[2]``
+     - ``...u_twiddle.u_multiply.re_low[21]``
+     - 27.0
+     - twiddle multiplier
+   * - setup, SS
+     - ``u_engine.u_forward.g_stage[2]...u_twiddle.stored[2]``
+     - ``...u_twiddle.u_multiply.re_low[19]``
+     - 27.4
+     - twiddle multiplier
+   * - setup, SS
+     - ``u_engine.u_forward.g_stage[4]...u_twiddle.stored[0]``
+     - ``...u_twiddle.u_multiply.re_low[18]``
+     - 28.2
+     - twiddle multiplier
+   * - hold, FF
+     - ``u_command_engine.stage[2][16]``
+     - ``u_engine.u_phase_gen.trans[0]`` (``SI``)
+     - 7.7
+     - clock skew across the engine's gate
+   * - hold, FF
+     - ``u_engine.u_forward.g_stage[2].u_stage.out_re[12]``
+     - ``...u_stage.out_re[14]`` (``SI``)
+     - 9.7
+     - clock skew
+   * - hold, FF
+     - ``u_command_engine.stage[2][29]``
+     - ``u_engine.u_inverse.g_stage[5]...u_multiply.im_low[8]`` (``SI``)
+     - 9.9
+     - clock skew across the engine's gate
+
+Setup is limited by the same first half of the twiddle multipliers as in release 1.0, now in forward stages 2 and 4. The coefficient's fan-out now runs through a small tree in SLVT (an inverter, an ``AND2`` and an ``AO21x2`` to an ``AND2x2`` with 16 loads), which the worst path leaves 129 ps after the flip-flop's output, where release 1.0 drove 41 loads from one ``AO33x2`` in 123 ps. The carry-save tree that follows has 16 levels and takes 599 ps. On the first layout of the grade the worst setup path was the pixel input ``s_axis_tuser`` to the flip-flop of ``s_axis_tready`` (21.8 ps), whose 425 ps of input delay leaves 435 ps inside the block; after the clock tree was rebuilt it is no longer among the five worst. The ``rst_n`` synchronizer input has 74.6 ps under its bound of 888 ps, against 118.6 ps at 941 ps.
+
+Hold is limited by scan connections again. The two worst launch from the ungated part of the tree (the line commands arriving at the engine) and capture behind the engine's clock gate, 20 ps later. In shift mode the worst setup paths are the reset bounds, with 5,588 ps to spare.
+
+What would be tried next for a faster clock is the same as for release 1.0: copies of the stored coefficient register, each driving about ten partial-product gates, and a register split of the multiplier a few carry-save levels earlier, within the 7 cycles left of the line-latency budget.

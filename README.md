@@ -1,33 +1,34 @@
 # Rubicon-ROT
 
-Rubicon-ROT is one channel of the image registration stage of a reticle-inspection chip. It rotates and translates 64 x 64 tiles of 12-bit pixels by three one-dimensional shears, each done as a 64-point FFT, a phase ramp and an inverse FFT, and returns trimmed 56 x 56 tiles on AXI4-Stream. Its parameters arrive on a register ring that runs through the 24 channels of the chip. The block is hardened flat in ASAP7 at 1.0625 GHz, with 43,348 standard cells and eight 256 x 128 SRAMs on a 354.24 x 88.56 um outline.
+Rubicon-ROT is one channel of the image registration stage of a reticle-inspection chip. It rotates and translates 64 x 64 tiles of 12-bit pixels by three one-dimensional shears, each done as a 64-point FFT, a phase ramp and an inverse FFT, and returns trimmed 56 x 56 tiles on AXI4-Stream. Its parameters arrive on a register ring that runs through the 24 channels of the chip. The block is hardened flat in ASAP7 with eight 256 x 128 SRAMs on a 354.24 x 88.56 um outline, in two speed grades of the same RTL, outline and pins: release 1.0 at 1.0625 GHz (941 ps) and the faster grade at 1.125 GHz (888 ps), with 43,348 and 44,159 standard cells.
 
-![Routed layout of the recovered database](doc/images/layout.png)
+![Routed layout of the faster grade's recovered database](doc/images/layout_fast.png)
 
 ## Targets and results
 
-Release 1.0 is the layout that the release run built and signed off from a clean checkout of commit 26bd038 ([runs/release.rst](runs/release.rst)); the commits after it add only the run's records. The delivered database is the recovered one: the frozen layout after threshold-voltage recovery. Figures are from that run unless the row names another source.
+Release 1.1 is the release run that built and signed off both grades from a clean checkout of commit e056125 ([runs/release.rst](runs/release.rst)); the commits after it add only the run's records. The delivered database of each grade is its recovered one: the frozen layout after threshold-voltage recovery. Figures are from that run unless the row names another source.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | met at 941 ps | +11.5 ps WNS, 0 TNS (frozen layout +28.9 ps) | sign-off slack, func and shift modes |
-| Hold at SS and FF, 8 ps uncertainty | met | +8.7 ps WNS (FF) | sign-off slack |
-| Pixel input and output delay | 425 ps, 375 ps | constrained and met | sign-off sdc and slack |
-| Ring input and output delay | 2.0 ns | constrained and met | sign-off sdc and slack |
-| SLVT share of cells | at most 35% | 4.8% | `make vt-mix` on the recovered DEF |
-| RVT share of cells | at least 30% | 93.9% | `make vt-mix` on the recovered DEF |
-| Static IR drop per rail | at most 3% | 0.78% (5.5 mV) | sign-off ir, 4 mW per SRAM |
-| Engine line latency | at most 176 cycles | 169 cycles, every line of every pass | `make latency` |
-| Tile period | at most 12,900 cycles | 12,612 cycles | bench figure `tile_cycles` |
-| Outline | 31,371 to 31,372 um2 | 354.24 x 88.56 um, 31,371.5 um2 | sign-off goal `die_area_um2` |
-| Clock skew of `clk` | at most 47 ps | 25.5 ps at SS | `make clock-report` |
-| Leakage at TT | below the frozen layout's 1.093 mW | 1.061 mW, of which 1.031 mW is the SRAMs' | sign-off power, recovery goal |
+| Target | Limit | Release 1.0, 941 ps | Faster grade, 888 ps | Source |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | met at the grade's period | +11.5 ps WNS, 0 TNS (frozen +28.9) | +11.1 ps WNS, 0 TNS (frozen +26.6) | sign-off slack, func and shift modes |
+| Hold at SS and FF, 8 ps uncertainty | met | +8.7 ps (FF) | +7.7 ps (FF) | sign-off slack |
+| Pixel input and output delay | 425 ps, 375 ps | constrained and met | constrained and met | sign-off sdc and slack |
+| Ring input and output delay | 2.0 ns | constrained and met | constrained and met | sign-off sdc and slack |
+| SLVT share of cells | at most 35% | 4.8% | 4.4% | `make vt-mix` on the recovered DEF |
+| RVT share of cells | at least 30% | 93.9% | 87.3% | `make vt-mix` on the recovered DEF |
+| Static IR drop per rail | at most 3% | 0.78% (5.5 mV), 4 mW per SRAM | 0.83% (5.8 mV), 4.24 mW per SRAM | sign-off ir |
+| Engine line latency | at most 176 cycles | 169 cycles, every line of every pass | 169 cycles, the same RTL | `make latency` |
+| Tile period | at most 12,900 cycles | 12,612 cycles | 12,612 cycles | bench figure `tile_cycles` |
+| Outline | 31,371 to 31,372 um2 | 354.24 x 88.56 um, 31,371.5 um2 | the same, pins and power pins equal to release 1.0's | sign-off goal `die_area_um2`, `make lef-compare` |
+| Clock skew of `clk` | 5% of the period, 47 and 44 ps | 25.5 ps at SS | 24.4 ps at SS, 23.9 at TT, 24.5 at FF | `make clock-report` |
+| Leakage at TT | below the grade's frozen layout | 1.061 mW (frozen 1.093), of which 1.031 mW is the SRAMs' | 1.059 mW (frozen 1.073) | sign-off power, recovery goal |
+| Power at TT, sign-off workload | none | 78.55 mW | 83.16 mW | sign-off power |
 
 The SRAM has a typical timing and power view only, so every figure that depends on its timing or power is an estimate.
 
 ## Status
 
-The RTL is frozen. Its synthesized standard-cell area at the freeze was 5,688 um2, and with 11,236 um2 of SRAMs at 54% and 4:1 that fixed the outline at 354.24 x 88.56 um (328 rows), now a locked goal. After the freeze the translation registers were narrowed to the bits that reach the shift, which removed 30 register bits that nothing read ([runs/closure.rst](runs/closure.rst)). The layout has 40,165 synthesized and 43,348 placed cells, against an estimate of about 50,000. The recovery moved 8,338 cells to RVT, and standard-cell leakage fell by 45% at SS ([runs/recovery.rst](runs/recovery.rst)). Both the frozen and the recovered layout end the whole sign-off with release bars in SIGNOFF PASS, the pending list is empty, and the project's own checks pass on the recovered database. The worst paths and what limits the clock are in [runs/worst_paths.rst](runs/worst_paths.rst).
+Both grades are signed off. The RTL is frozen, and the faster grade uses it unchanged: release 1.0's RTL and flow at 888 ps met the clock after placement and after routing, so no path called for an RTL change ([runs/fast_grade.rst](runs/fast_grade.rst)). What differs stands in `flow/grade_fast.tcl`: the period, release 1.0's pin positions, a clock tree without BUFx4 (which had left 44.7 ps of skew against 44.4), and the recovery's margins, set from the grade's own correlation with sign-off. Each grade's frozen and recovered layouts end the whole sign-off with release bars in SIGNOFF PASS, the pending list is empty, and the project's own checks pass on both delivered databases, the checks of the LEF and Liberty views among them. The worst paths and what limits the clock are in [runs/worst_paths.rst](runs/worst_paths.rst).
 
 Known weaknesses, none of which fails a check:
 
@@ -37,23 +38,25 @@ Known weaknesses, none of which fails a check:
 - The scan shift simulation runs without delays.
 - The power grid joins the M9 straps of a net only in twos through M8, so the parent must strap over every M9 pin ([doc/integration.rst](doc/integration.rst)).
 - The drc deck of the sign-off command samples windows of the die, not all of it.
-- The recovery's margins rest on a slack correlation taken on the earlier frozen layout, and the recovered layout keeps 11.5 ps of setup.
+- Inside the recovery, hold at SS and setup at TT and FF are not timed; only sign-off checks them.
+- The Liberty views' hold arcs of `m_axis_tready` are 7 to 20 ps harsher than flat timing, for a reason not found, and the Liberty check compares each arc at one point of its tables only.
+- The clock-to-output arcs of the Liberty views carry no OCV derate; the parent's own cell-delay derate must reach the block ([doc/integration.rst](doc/integration.rst)).
 - The ASAP7 kit has one set of extraction rules, so the slow and the fast hand-off SPEF carry the same extraction.
 
 ## Building and testing
 
-The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist. It took 9 minutes 22 seconds on a clean checkout on 15 cores, with an empty HOME, on commit b0428ef while another sign-off ran beside it.
+The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist; then the faster grade's flow to detailed placement with its floorplan check, early sign-off and equivalence check. It took 13 minutes 51 seconds on a clean checkout on 15 cores, with an empty HOME, on commit 478f164 while a sign-off ran beside it.
 
-`make signoff` rebuilds everything from the RTL to the frozen layout, the recovered layout and the hand-off views of the recovered one (`build/flow/handoff`), runs the whole sign-off of both with the release bars, and then the project's own checks on the recovered database. `make final gds` builds the frozen layout alone (about 4 minutes on 8 threads), and `make recover recover-gds views` the recovery and the views (about 9 minutes).
+`make signoff` builds both grades side by side, each from the RTL to the frozen layout, the recovered layout and the hand-off views of the recovered one (`build/flow/handoff`, `build/fast/handoff`), runs the whole sign-off of both layouts with the release bars, and then the project's own checks on the recovered database, the view checks among them; last it compares the faster grade's LEF with release 1.0's. `make final gds` builds release 1.0's frozen layout alone (about 4 minutes on 8 threads), `make recover recover-gds views` its recovery and views (about 9 minutes), and `GRADE=fast` does the same for the faster grade in `build/fast`.
 
 The project needs the `signoff` command, Verilator, OpenROAD, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Synthesis, place and route, the simulator and the equivalence checker are named, with their versions and the step each one runs, in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the plan, with sizes, data flow, arithmetic, schedule, floorplan and clocking
+- [doc/specification.rst](doc/specification.rst): the plan, with sizes, data flow, arithmetic, schedule, floorplan, clocking and the speed grades
 - [doc/interface.rst](doc/interface.rst): ports, framing, registers, the commit handshake and resets
 - [doc/model.rst](doc/model.rst): the reference model, the bench vectors and the accuracy study
 - [doc/verification.rst](doc/verification.rst): the project's own checks
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and the test or run of each finding
-- [doc/integration.rst](doc/integration.rst): what the parent must provide
+- [doc/integration.rst](doc/integration.rst): what the parent must provide, the views and what differs in the faster grade
 - [runs/README.rst](runs/README.rst): the runs that decided the layout
