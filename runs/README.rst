@@ -133,3 +133,12 @@ Each run that decided something about the layout has a record in this folder. Th
      - 0
      - 18,050
      - 8,114 cells to RVT, standard-cell leakage down 30% at SS; delivered
+   * - :doc:`release_1_1`
+     - release sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 18,027 and 18,050
+     - release 1.1, both grades from a clean checkout

@@ -6,7 +6,7 @@ Rubicon-ROT is one channel of the image registration stage of a reticle-inspecti
 
 ## Targets and results
 
-Release 1.1 is the release run that built and signed off both grades from a clean checkout of commit e056125 ([runs/release.rst](runs/release.rst)); the commits after it add only the run's records. The delivered database of each grade is its recovered one: the frozen layout after threshold-voltage recovery. Figures are from that run unless the row names another source.
+Release 1.1 is commit e056125, which the release run built and signed off for both grades from a clean checkout in 100 minutes ([runs/release_1_1.rst](runs/release_1_1.rst)); the commits after it change only documents and run records, no file that the build reads. Release 1.0 is commit 26bd038 ([runs/release.rst](runs/release.rst)), and release 1.1 rebuilds it with the same recorded figures. The delivered database of each grade is its recovered one: the frozen layout after threshold-voltage recovery. Figures are from that run unless the row names another source.
 
 | Target | Limit | Release 1.0, 941 ps | Faster grade, 888 ps | Source |
 |---|---|---|---|---|
