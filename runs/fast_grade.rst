@@ -111,6 +111,43 @@ The whole sign-off passed again with ``--record``, and its figures are the grade
 
 The line latency and tile period are those of the unchanged RTL, 169 and 12,612 cycles. Power rises by 6%, in line with the clock, and the SRAMs' 4.24 mW each at one access per cycle.
 
+The groups that the first placement watched stand as follows on the second run's frozen layout, read in OpenROAD at SS from the final DEF with the flow's own extraction (``build/fast/final.spef``), which reads the twiddle multipliers 6 ps lower than sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Group
+     - Worst setup (ps)
+     - Path
+   * - twiddle multipliers
+     - 20.8
+     - forward stage 4, ``stored[25]`` to ``u_multiply.re_high[21]``
+   * - rotator multiplier
+     - 22.6
+     - ``u_phase_gen.u_rom.cosine[3]`` to ``u_rotator.u_cmul.im_low[24]``
+   * - pixel inputs
+     - 44.0
+     - ``s_axis_tvalid`` to the flip-flop of ``s_axis_tready``
+   * - ``rst_n`` bound
+     - 83.9
+     - ``rst_n`` to ``u_clk_reset.meta``
+   * - SRAM address and data in
+     - 133.6
+     - ``u_result_west`` to the chip enable of ``u_buf_in_a.u_sram_hi``
+   * - SRAM read capture
+     - 160.9
+     - ``u_buf_in_a.select_q`` to ``u_buf_in_a.capture[124]``
+   * - pixel outputs
+     - 205.6
+     - ``m_axis_tvalid``
+   * - buffers to engine, engine to buffers
+     - 274.7, 287.8
+     - the long-wire registers ``u_read_*`` and ``u_result_*``
+   * - line commands
+     - 372.9
+     - ``u_command_*``
+
 Recovery of the grade
 ---------------------
 
