@@ -6,7 +6,7 @@ Rubicon-ROT is delivered as a hard block in two speed grades, release 1.0 at 941
 Views
 -----
 
-The delivered database of each grade is its recovered one (:doc:`specification`, section Threshold-voltage recovery). ``make views`` writes its hand-off views into ``build/flow/handoff``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff``; ``make signoff`` builds both. The figures below are those of the release run (run record "Release 1.0") unless a section names another.
+The delivered database of each grade is its recovered one (:doc:`specification`, section Threshold-voltage recovery). ``make views`` writes its hand-off views into ``build/flow/handoff``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff``; ``make signoff`` builds both. The figures below are those of the release run of both grades (run record "Release 1.1") unless a section names another.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ Timing views
 
 Each Liberty view holds, for every port, setup and hold arcs against its clock and clock-to-output arcs, at the corner's voltage and temperature, with the block's own parasitics. The setup and hold arcs already include the block's 5% OCV derates. The clock-to-output arcs carry none, so the parent's own cell-delay derate of 5% must reach the block instance as it reaches the parent's cells; without it an output is up to 32 ps optimistic at SS. A cell-check derate must not be applied to the block on top.
 
-``make liberty-check`` times each view around a wrapper with the port budgets and compares every port's figures with the same ports timed flat on the recovered DEF and its extraction at the same corner. It fails where a view is more than 5 ps kinder than flat timing, which could hide a miss at the parent, or more than 25 ps harsher, which only costs margin. The largest differences measured on the delivered databases are below, in ps. Every figure agrees within 5.1 ps except the hold arcs of ``m_axis_tready``, which the views make harsher than flat timing by up to 19.6 ps; their cause was not found.
+``make liberty-check`` times each view around a wrapper with the port budgets and compares every port's figures with the same ports timed flat on the recovered DEF and its extraction at the same corner. It fails where a view is more than 5 ps kinder than flat timing, which could hide a miss at the parent, or more than 25 ps harsher, which only costs margin. The largest differences measured on the delivered databases of both grades are below, in ps (``make liberty-check`` on the layouts that the release run rebuilt). Every figure agrees within 5.1 ps except the hold arcs of ``m_axis_tready``, which the views make harsher than flat timing by up to 19.6 ps; their cause was not found.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ The pixel input and ``clk`` are on the north edge, the pixel output on the south
 Power
 -----
 
-The block's grid ends in M9 straps in VDD and VSS pairs, 27 of each net. The M8 bridges inside the block join the M9 straps of one net only in twos, so the parent must strap over every M9 pin of the block, not feed it from a few points. The static drop inside the block is 0.78% (5.5 mV) with ideal supplies at the M9 pins, in the sign-off of the recovered layout in the release run (run record "Release 1.0"); the parent's own drop adds to it, and the two together must stay within 3% of the supply.
+The block's grid ends in M9 straps in VDD and VSS pairs, 27 of each net. The M8 bridges inside the block join the M9 straps of one net only in twos, so the parent must strap over every M9 pin of the block, not feed it from a few points. The static drop inside the block is 0.78% (5.5 mV) in release 1.0 and 0.83% (5.8 mV) in the faster grade, with ideal supplies at the M9 pins, in the sign-off of the recovered layouts in the release run (run record "Release 1.1"); the parent's own drop adds to it, and the two together must stay within 3% of the supply.
 
 Clocks and resets
 -----------------
@@ -119,7 +119,7 @@ Test
 Faster speed grade
 ------------------
 
-The faster grade drops into release 1.0's place on the chip. ``make lef-compare`` found its abstract equal to release 1.0's in outline and in every one of its 145 pins, with all 1,511 pin shapes, the 52 M9 supply straps among them, on the same layers and at the same positions (run record "Faster speed grade"). Its port budgets are release 1.0's in absolute time, so the parent's timing to and from the block is unchanged apart from the clock.
+The faster grade drops into release 1.0's place on the chip. ``make lef-compare`` found its abstract equal to release 1.0's in outline and in every one of its 145 pins, with all 1,511 pin shapes, the 52 M9 supply straps among them, on the same layers and at the same positions (run record "Release 1.1"). Its port budgets are release 1.0's in absolute time, so the parent's timing to and from the block is unchanged apart from the clock.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ The faster grade drops into release 1.0's place on the chip. ``make lef-compare`
      - 24.4, 23.9, 24.5 ps
    * - static IR drop inside the block
      - 0.78% (5.5 mV)
-     - 0.84% (5.9 mV) with 4.24 mW per SRAM
+     - 0.83% (5.8 mV) with 4.24 mW per SRAM
    * - scan chains
      - 16, of 489, 490 and 262 flip-flops
      - 16, of the same lengths and inversion
