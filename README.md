@@ -45,7 +45,7 @@ Known weaknesses, none of which fails a check:
 
 ## Building and testing
 
-The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist; then the faster grade's flow to detailed placement with its floorplan check, early sign-off and equivalence check. It took 13 minutes 51 seconds on a clean checkout on 15 cores, with an empty HOME, on commit 478f164 while a sign-off ran beside it.
+The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist; then the faster grade's flow to detailed placement with its floorplan check, early sign-off and equivalence check. It took 14 minutes 5 seconds on a clean checkout on 15 cores, with an empty HOME, on commit 05674a1.
 
 `make signoff` builds both grades side by side, each from the RTL to the frozen layout, the recovered layout and the hand-off views of the recovered one (`build/flow/handoff`, `build/fast/handoff`), runs the whole sign-off of both layouts with the release bars, and then the project's own checks on the recovered database, the view checks among them; last it compares the faster grade's LEF with release 1.0's. `make final gds` builds release 1.0's frozen layout alone (about 4 minutes on 8 threads), `make recover recover-gds views` its recovery and views (about 9 minutes), and `GRADE=fast` does the same for the faster grade in `build/fast`.
 
