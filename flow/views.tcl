@@ -12,6 +12,13 @@ foreach lib [corner_libs $corner] {
 read_liberty $macro_lib
 read_db $::env(VIEW_DB)
 
+# settings of the router's own timer, given by the tools' make include
+# the router times gate inputs that carry one signal as switching together (up to 21 ps off a min delay at SS),
+# which sign-off's timer does not, so the views are written with that turned off
+if {[info exists ::env(VIEW_TIMER_SETTINGS)]} {
+  source $::env(VIEW_TIMER_SETTINGS)
+}
+
 # constraints without driving cells
 # the driver on the clock port would be counted into every arc of the model, so the view is written from a copy
 # of the SDC without set_driving_cell, and the top supplies its own drivers

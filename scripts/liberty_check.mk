@@ -6,11 +6,11 @@ LIBCHECK_CORNERS := SS TT FF
 LIBCHECK_THREADS ?= 4
 
 # limits of the view against flat timing, in ps
-# on both grades every figure agreed within 5.1 ps, except the hold arcs of m_axis_tready, which the views made
-# 6.8 (FF) to 19.6 ps (SS) harsher than flat timing. An optimistic arc can hide a violation at the top, while a
-# pessimistic one only costs margin, so the two sides have limits of their own.
+# views written with the router's timer taking the inputs of a gate that carry one signal as switching together had
+# hold arcs of m_axis_tready up to 19.6 ps harsher than flat timing; written with that off, every arc agrees within
+# 1.2 ps, so both sides are held to 5 ps
 LIBCHECK_OPTIMISM ?= 5
-LIBCHECK_PESSIMISM ?= 25
+LIBCHECK_PESSIMISM ?= 5
 
 .PHONY: liberty-check liberty-check-fault
 
