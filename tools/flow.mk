@@ -89,7 +89,9 @@ EQ_NAME ?= eqcheck
 EQ_DIR = $(realpath $(FLOW_DIR))/$(EQ_NAME)
 EQ_LIBS = $(shell echo 'source flow/settings.tcl; puts "$$slow_libs $$macro_lib"' | tclsh)
 
-eqcheck: $(FLOW_DIR)/place_detail.odb $(EQ_NETLIST)
+EQ_NEEDS ?= $(FLOW_DIR)/place_detail.odb
+
+eqcheck: $(EQ_NEEDS) $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib
 	gatesyn ref --top $(TOP) -I rtl $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(FLOW_LOGS)/eqcheck_ref.log 2>&1 || { tail -20 $(FLOW_LOGS)/eqcheck_ref.log; exit 1; }
 	perl -0pe 's/,\s*scan_out\s*\);/);/; s/\bscan_out\s*,\s*//; s/\boutput (\[15:0\] )?scan_out;/wire $$1scan_out;/' $(EQ_NETLIST) > $(EQ_DIR)/in/net.v

@@ -100,12 +100,12 @@ $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	cp $< $@
 
 # hand-off views of the recovered database, the delivered one; timing views one corner a session
-$(FLOW_DIR)/views.sha: $(VIEW_SOURCE).odb FORCE
-	$(call stamp,$@,laypnr,$(VIEW_SOURCE).odb $(VIEW_SOURCE).spef $(BACK_COMMON) flow/views.tcl)
+$(VIEW_DIR)/views.sha: $(VIEW_SOURCE).odb FORCE
+	$(call stamp,$@,laypnr,$(VIEW_SOURCE).odb $(VIEW_SOURCE).spef $(BACK_COMMON) flow/views.tcl tools/views_timer.tcl)
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/views.sha
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.sha
 	@mkdir -p $(@D)
-	CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_SOURCE).odb VIEW_SPEF=$(VIEW_SOURCE).spef \
+	CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_SOURCE).odb VIEW_SPEF=$(VIEW_SOURCE).spef VIEW_TIMER_SETTINGS=tools/views_timer.tcl \
 	  $(BACK_LAYPNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_TT.lib
@@ -123,12 +123,15 @@ $(VIEW_DIR)/$(TOP)_rcmax.spef $(VIEW_DIR)/$(TOP)_rcmin.spef: $(VIEW_SOURCE).odb
 	@mkdir -p $(@D)
 	cp $(VIEW_SOURCE).spef $@
 
-$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# an ECO's views carry its own constraints after the mode's
+VIEW_SDC_EXTRA ?=
 
-# the project's own measurements on a layout, by default the frozen final one
-MEASURE_DEF ?= $(FINAL_DIR)/$(TOP).def
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_SDC_EXTRA)
+	@mkdir -p $(@D)
+	cat $< $(VIEW_SDC_EXTRA) > $@
+
+# the project's own measurements on a layout, by default the delivered one of release 1.2, the ECO database
+MEASURE_DEF ?= $(FLOW_DIR)/eco_status.def
 CLOCK_DIR ?= $(BACK_DIR)/clock
 
 vt-mix: $(MEASURE_DEF)
@@ -150,7 +153,7 @@ RECOVERY_OUT ?= build/signoff/rubicon_rot-recovery
 signoff-full: final gds
 	@mkdir -p $(BACK_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(BACK_DIR)/signoff.status
-	$(MAKE) --no-print-directory vt-mix clock-report
+	$(MAKE) --no-print-directory vt-mix clock-report MEASURE_DEF=$(FINAL_DIR)/$(TOP).def
 	@exit $$(cat $(BACK_DIR)/signoff.status)
 
 signoff-recovery: recover recover-gds
@@ -257,3 +260,73 @@ leakage-fault: $(RECOVER_FROM)/final.def
 	  openroad -threads 1 -no_splash -exit scripts/leakage_report.tcl > $(FLOW_DIR)/fault/leakage.log 2>&1
 	@grep -m 1 '^FAIL: no Liberty view' $(FLOW_DIR)/fault/leakage.log
 	@echo "PASS leakage-fault: fails on a cell without a Liberty view"
+
+# functional ECO of release 1.2 on the recovered database: the patched RTL's netlist, the scripted stage, its GDS,
+# its views and its sign-off
+ECO_FLOW_DIR := $(FLOW_DIR)/eco
+ECO_NETLIST := $(ECO_FLOW_DIR)/synth/$(TOP).v
+ECO_CONFIG ?= signoff/$(SIGNOFF_NAME)_eco.toml
+ECO_OUT ?= build/signoff/$(SIGNOFF_NAME)-eco
+ECO_VIEW_DIR := $(FLOW_DIR)/handoff_eco
+ECO_CHECKS_DIR := $(FLOW_DIR)/checks_eco
+ECO_VT_MIX ?= runs/$(if $(GRADE),$(GRADE)_)eco_vt_mix.txt
+
+.PHONY: eco-synth eco-status eco-status-gds eco-views eco-view-checks eco-checks eco-equivalence eco-vt-mix signoff-eco
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL)"
+
+eco-status: $(FLOW_DIR)/eco_status.odb
+eco-status-gds: $(FLOW_DIR)/eco_status.gds
+
+$(FLOW_DIR)/eco_status.sha: $(FLOW_DIR)/recover.odb FORCE
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/recover.odb $(FLOW_DIR)/recover.spef $(BACK_COMMON) constraints/eco_status.sdc flow/eco_status.tcl)
+
+$(FLOW_DIR)/eco_status.odb: $(FLOW_DIR)/eco_status.sha
+	$(BACK_LAYPNR) flow/eco_status.tcl > $(FLOW_LOGS)/eco_status.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco_status.log; rm -f $@; exit 1; }
+	@grep "^eco:" $(FLOW_LOGS)/eco_status.log
+	@cat $(FLOW_DIR)/reports/eco_status/after.rpt
+
+$(FLOW_DIR)/eco_status.def $(FLOW_DIR)/eco_status.v $(FLOW_DIR)/eco_status.spef: $(FLOW_DIR)/eco_status.odb
+
+$(FLOW_DIR)/eco_status_gds.sha: $(FLOW_DIR)/eco_status.def FORCE
+	$(call stamp,$@,$(PYTHON_KLAYOUT),$(FLOW_DIR)/eco_status.def scripts/gds_merge.py)
+
+$(FLOW_DIR)/eco_status.gds: $(FLOW_DIR)/eco_status_gds.sha
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(FLOW_DIR)/eco_status.def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	  --lef $(PLATFORM)/lef/fakeram_256x128.lef $(foreach flavor,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --allow-empty 'fakeram_.*' --out $@ > $(FLOW_LOGS)/eco_status_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_status_gds.log; exit 1; }
+	@tail -1 $(FLOW_LOGS)/eco_status_gds.log
+
+# hand-off views of the ECO database, in a folder of their own
+ECO_VIEW_VARS = VIEW_SOURCE=$(FLOW_DIR)/eco_status VIEW_DIR=$(ECO_VIEW_DIR) VIEW_SDC_EXTRA=constraints/eco_status.sdc
+
+eco-views: eco-status eco-status-gds
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+eco-view-checks:
+	$(MAKE) --no-print-directory -k lef-check lef-compare liberty-check $(ECO_VIEW_VARS) \
+	  LIBCHECK_DEF=$(FLOW_DIR)/eco_status.def LIBCHECK_SPEF=$(FLOW_DIR)/eco_status.spef LIBCHECK_DIR=$(FLOW_DIR)/libcheck_eco \
+	  VIEW_CHECK_DIR=$(FLOW_DIR)/view_checks_eco
+
+# the ECO netlist against the patched RTL
+eco-equivalence: eco-synth eco-status
+	$(MAKE) --no-print-directory eqcheck FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL)" EQ_NEEDS= \
+	  EQ_NETLIST=$(FLOW_DIR)/eco_status.v EQ_NAME=eqcheck_layout
+
+# the project's own checks on the patched RTL, its netlist and the ECO database
+eco-checks:
+	$(MAKE) --no-print-directory -k latency xprop-rtl xprop-netlist xprop-final scan-sim-final CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  CHECKS_RTL="$(ECO_RTL)" CHECKS_SYNTH_NETLIST=$(ECO_NETLIST) CHECKS_FINAL_NETLIST=$(FLOW_DIR)/eco_status.v
+
+eco-vt-mix: $(FLOW_DIR)/eco_status.odb
+	@{ echo "generated by 'make eco-vt-mix' (scripts/vt_mix.py $(FLOW_DIR)/eco_status.def); do not edit"; \
+	  $(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/eco_status.def; } > $(ECO_VT_MIX)
+	@cat $(ECO_VT_MIX)
+
+signoff-eco: eco-synth eco-status eco-status-gds
+	@mkdir -p $(BACK_DIR)
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_OUT); echo $$? > $(BACK_DIR)/eco.status
+	$(MAKE) --no-print-directory vt-mix clock-report MEASURE_DEF=$(FLOW_DIR)/eco_status.def CLOCK_DIR=$(BACK_DIR)/clock_eco
+	@exit $$(cat $(BACK_DIR)/eco.status)
