@@ -31,11 +31,12 @@ include tb/bench.mk
 -include $(wildcard tests/unit/*.mk)
 include scripts/view_checks.mk
 -include scripts/liberty_check.mk
+include eco/eco.mk
 
-.PHONY: test test-fast model-test model-accuracy vectors signoff-ci early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image
+.PHONY: test test-fast model-test model-accuracy vectors signoff-ci signoff-ci-eco early signoff signoff-release-1.0 signoff-fast signoff-grade eco-lef-compare layout_image
 
 # checks of every landing
-test: model-test signoff-ci place_detail check_floorplan check_floorplan_test early checks equivalence test-fast
+test: model-test signoff-ci signoff-ci-eco place_detail check_floorplan check_floorplan_test early checks equivalence test-fast
 
 # the faster grade's flow through placement, its floorplan check, early sign-off and the placed netlist's equivalence
 test-fast:
@@ -55,19 +56,27 @@ vectors:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# the same on the ECO's patched RTL and bench
+signoff-ci-eco: eco-src
+	signoff run signoff/rubicon_rot_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-eco
+
 # constraints and taps on the placed layout
 early: place_detail
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place_detail.def --out build/signoff/$(SIGNOFF_NAME)-early
 
 # every level of both speed grades from a clean checkout: for each, the frozen layout to GDS, its threshold-voltage
-# recovery and the hand-off views, the whole sign-off of both layouts, and the project's own checks on the recovered
-# one, which is delivered; then the faster grade's abstract against release 1.0's
+# recovery, the functional ECO of release 1.2 on the recovered database, the hand-off views of the recovered and of the
+# ECO database, the whole sign-off of all three layouts, and the project's own checks on the recovered and the ECO
+# database, which release 1.2 delivers; then each abstract of the faster grade and of the ECOs against release 1.0's
 # the two grades run side by side, each with its own build folder and sign-off runs of 8 jobs
 signoff:
 	@mkdir -p build
+	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory -j 2 -k signoff-release-1.0 signoff-fast; echo $$? > build/signoff.status
-	$(MAKE) --no-print-directory lef-compare GRADE=fast; echo $$? >> build/signoff.status
-	@cat build/signoff.status | tr '\n' ' '; echo '(both grades, pins of the faster grade against release 1.0)'
+	$(MAKE) --no-print-directory -k lef-compare GRADE=fast; echo $$? >> build/signoff.status
+	$(MAKE) --no-print-directory -k eco-lef-compare GRADE=; echo $$? >> build/signoff.status
+	$(MAKE) --no-print-directory -k eco-lef-compare GRADE=fast; echo $$? >> build/signoff.status
+	@cat build/signoff.status | tr '\n' ' '; echo '(both grades; pins of the faster grade, of the ECO and of the faster grade ECO against release 1.0)'
 	@! grep -q -v '^0$$' build/signoff.status
 
 signoff-release-1.0:
@@ -76,21 +85,27 @@ signoff-release-1.0:
 signoff-fast:
 	$(MAKE) --no-print-directory signoff-grade GRADE=fast
 
-signoff-grade: final gds recover recover-gds views
+signoff-grade: final gds recover recover-gds views eco-synth eco-status eco-status-gds eco-views
 	@mkdir -p $(BACK_DIR)
 	$(MAKE) --no-print-directory signoff-full; echo $$? > $(BACK_DIR)/grade.status
 	$(MAKE) --no-print-directory signoff-recovery; echo $$? >> $(BACK_DIR)/grade.status
+	$(MAKE) --no-print-directory signoff-eco; echo $$? >> $(BACK_DIR)/grade.status
 	$(MAKE) --no-print-directory -k checks xprop-final scan-sim-final view-checks CHECKS_FINAL_NETLIST=$(FLOW_DIR)/recover.v; echo $$? >> $(BACK_DIR)/grade.status
-	@cat $(BACK_DIR)/grade.status | tr '\n' ' '; echo '(frozen sign-off, recovery sign-off, own checks) of $(SIGNOFF_NAME)'
+	$(MAKE) --no-print-directory -k eco-checks eco-view-checks eco-equivalence; echo $$? >> $(BACK_DIR)/grade.status
+	@cat $(BACK_DIR)/grade.status | tr '\n' ' '; echo '(frozen, recovery and ECO sign-off, own checks of the recovery and of the ECO) of $(SIGNOFF_NAME)'
 	@! grep -q -v '^0$$' $(BACK_DIR)/grade.status
+
+# the ECO's abstract against release 1.0's
+eco-lef-compare:
+	$(MAKE) --no-print-directory lef-compare VIEW_DIR=$(FLOW_DIR)/handoff_eco
 
 # picture of the delivered layout of the grade for the README, drawn wide and reduced to 900 pixels and 16 colours
 LAYOUT_IMAGE := doc/images/layout$(if $(GRADE),_$(GRADE)).png
 
-layout_image: $(FLOW_DIR)/recover.def
+layout_image: $(FLOW_DIR)/eco_status.def
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(FLOW_DIR)/recover.png openroad -no_splash -exit flow/image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
-	convert $(FLOW_DIR)/recover.png -resize 900x -colors 16 PNG8:$(LAYOUT_IMAGE)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(FLOW_DIR)/eco_status.png openroad -no_splash -exit flow/image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
+	convert $(FLOW_DIR)/eco_status.png -resize 900x -colors 16 PNG8:$(LAYOUT_IMAGE)
 
 # release 1.0's pin positions, which the faster grade repeats, from release 1.0's floorplan
 .PHONY: pin-positions
