@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13, and a review of the signed-off layout added cases 14 to 20. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13, a review of the signed-off layout added cases 14 to 20, and the review of the plan changed for release 1.2 (section Tile cut short of the specification), by one reviewer who saw only the requirements and the changed plan, added cases 21 to 29. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - ``make signoff`` runs the whole sign-off of both layouts with the release bars.
      - Run record "Release 1.0".
+   * - 21
+     - The read of ``STATUS`` bit 3 was drawn on address bit 4, so a read of 0x08 would never show the flag and a read of 0x10 would.
+     - serious
+     - The read decodes address bit 3 (ring word bit 19) high and the other seven address bits low; the text of the plan was wrong, the stage was not.
+     - Sign-off equiv and rtl of the ECO database against the patched RTL; equivalence of the ECO netlist (``make eco-equivalence``); ``test=status`` reads 0x08.
+   * - 22
+     - A new flip-flop given the clock leaf of its nearest flip-flop can land on a gated leaf (input lanes, shadow set, idle engine) and miss the one-cycle cut or never sample the flag.
+     - serious
+     - A leaf qualifies only if buffers and inverters alone lead back to the clock port; the stage stops if none is found.
+     - ECO stage log (leaves chosen); bench and gatesim of the ECO sign-off on its final netlist; clock report of the ECO database.
+   * - 23
+     - A crossing bound of one ``ring_clk`` period lets the flag reach the first stage up to 4 ns late, which breaks the stated lag (a clear at edge 4 could still read 1).
+     - moderate
+     - The crossing is bounded at 500 ps, under 4 ns less three ``clk`` periods and the trees' insertion difference at both grades, and the interface states the derivation.
+     - ECO sign-off (``slack`` and ``exceptions``, func and shift); ``test=status`` measures the lag at both ``ring_clk`` phases.
+   * - 24
+     - The event table said a cut after beats 1 to 4,095, which read as setting the flag on a TUSER right after a complete tile and left a TUSER right after beat 0 uncovered.
+     - moderate
+     - The row names a TUSER beat accepted in place of beat 1 to 4,095 (after beats 0 to 4,094), so a TUSER after a complete tile does not set it and one after beat 0 does.
+     - ``test=status``: cut at beat 1 and at beat 4,095, and a TUSER after a complete tile.
+   * - 25
+     - The ECO stage had no timing step, on a database that the recovery left within a few ps of setup, and taps on control nets could push an endpoint negative.
+     - moderate
+     - The stage times func mode at SS and FF after routing and stops on negative slack; sign-off of the ECO database times both modes at every corner.
+     - ECO stage report (before and after); ECO sign-off ``slack``; run record of the ECO.
+   * - 26
+     - The ECO's constraints, read by every mode after its own SDC, would reach the frozen flow, where they match nothing.
+     - moderate
+     - Only the ECO stage, the ECO sign-off configurations and the ECO's hand-off SDC read them.
+     - CI flow through placement with the frozen SDC; ECO sign-off ``sdc`` and ``exceptions``.
+   * - 27
+     - The claim that bit 3 reads 0 in the first ``ring_clk`` cycle after a ``clk`` reset rested on 16 cycles outlasting the lag, which does not hold by the numbers.
+     - minor
+     - The interface derives it from the reset's timing: the flag clears within three ``clk`` periods of the first edge that samples ``rst_n`` low, long before the reset's end.
+     - ``test=status_resets`` (``clk`` reset in mid-traffic, then the first access).
+   * - 28
+     - The estimate named two cells for the cut but counted three, so its totals did not add up.
+     - minor
+     - The estimate is 2 cells for the cut, 14 gates and 18 cells in all.
+     - ECO sign-off goals on cells added and nets routed again.
+   * - 29
+     - Tap polarity was derived only for the resets, and the views and Vt-mix report of the delivered database were not planned from the ECO database.
+     - minor
+     - The stage derives the polarity of every register that it reads and follows each copy's inverters; ``make eco-views`` and ``make eco-vt-mix`` build the views and the report from the ECO database.
+     - ECO sign-off equiv; ``make eco-view-checks``; release 1.2 run.

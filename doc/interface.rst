@@ -121,7 +121,7 @@ The input unit frames tiles by TUSER alone:
    * - Waiting for a tile, beat with TUSER
      - The beat is pixel 0 of a new tile in the free buffer
    * - Inside a tile, beat with TUSER
-     - The partial tile is dropped and the beat starts a new tile in the same buffer
+     - The partial tile is dropped and the beat starts a new tile in the same buffer. From release 1.2 ``STATUS`` bit 3 is set (section Tile cut short)
    * - After beat 4,095 of a tile
      - The tile is complete and is handed to the engine; the unit waits for the next TUSER
    * - After a ``clk`` reset
@@ -225,7 +225,7 @@ All writes go to the shadow set, and reads of ``COEF1`` to ``MARGIN`` return the
      - ``STATUS``
      - R
      - see below
-     - Bit 0: commit pending. Bit 1: ``clk`` domain reset since the ``clk`` domain last took a commit. Bit 2: the last commit was refused. Other bits read 0
+     - Bit 0: commit pending. Bit 1: ``clk`` domain reset since the ``clk`` domain last took a commit. Bit 2: the last commit was refused. Bit 3: a tile was cut short since the ``clk`` domain last took a commit or was reset (release 1.2; releases 1.0 and 1.1 read 0). Other bits read 0
 
 Reads of other addresses return 0 and writes to them are ignored; the word is still marked done.
 
@@ -239,6 +239,49 @@ Commit handshake
 A write to ``COMMIT`` copies the shadow set into the commit set in the same ``ring_clk`` cycle and raises the request. The request crosses to ``clk`` through a two-stage synchronizer. When the input unit accepts a TUSER beat while the synchronized request is high and the acknowledge is low, the ``clk`` domain copies the commit set into the active set and raises the acknowledge. The acknowledge crosses back through a two-stage synchronizer, the ring side drops the request, the ``clk`` side drops the acknowledge when it sees the request low, and the commit is complete when the ring side sees the acknowledge low.
 
 The commit set has no reset and changes only in a commit. A commit is refused while the request or the synchronized acknowledge is high: the word returns with ``refused`` set, ``STATUS`` bit 2 is set, and the commit set and shadow set are unchanged. An accepted commit clears ``STATUS`` bit 2. ``STATUS`` bit 0 is high while the request or the synchronized acknowledge is high. Shadow writes are accepted at any time, including while a commit is pending.
+
+Tile cut short
+~~~~~~~~~~~~~~
+
+In release 1.2 a flag in the ``clk`` domain records that a tile was lost, and ``STATUS`` bit 3 reads it. Releases 1.0 and 1.1 read bit 3 as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event in the ``clk`` domain
+     - Flag
+   * - The input unit accepts a TUSER beat in place of beat 1 to 4,095 of the tile that it fills (after beats 0 to 4,094 of it)
+     - Set
+   * - A TUSER beat while the unit waits for a tile, including one right after beat 4,095, or a tile that completes
+     - Unchanged
+   * - The ``clk`` domain takes a commit
+     - Cleared, as ``STATUS`` bit 1 is
+   * - A TUSER beat that cuts a tile short and takes a commit
+     - Set, so that no cut is lost
+   * - ``clk`` reset
+     - Cleared
+   * - ``ring_clk`` reset alone
+     - Unchanged
+
+The flag changes at the second ``clk`` rising edge after the edge that accepts the TUSER beat, both when a cut sets it and when a commit taken at that beat clears it. After a ``clk`` reset it is clear from the second ``clk`` edge after the first one that samples ``rst_n`` low, in the same way. It reaches the ring through a two-flip-flop synchronizer on ``ring_clk`` without reset, as bit 1 does. The lag is counted in rising edges of ``ring_clk`` after the ``clk`` edge of the event (the accepting edge, or the first edge that samples ``rst_n`` low), up to the edge that registers the read's reply on ``ring_out_data``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reply registered at ``ring_clk`` edge
+     - Bit 3
+   * - 1 or 2
+     - the value before the event
+   * - 3
+     - either value, depending on the phase of ``ring_clk`` against the event
+   * - 4 and later
+     - the value after the event
+
+These figures hold at both speed grades because two ``clk`` periods (1.88 ns at 941 ps), the crossing's bound of 500 ps from the flag to the first stage and the ``clk`` tree's insertion delay (under 0.35 ns at SS) add up to less than one ``ring_clk`` period, so the first stage samples the new value at the second ``ring_clk`` edge after the event at the latest. They also cover a metastable first stage, which resolves before the second stage samples it. A cut accepted in the two ``clk`` cycles before the ``clk`` reset takes effect sets the flag until the reset clears it, so a read during a ``clk`` reset can return bit 3 either way.
+
+The synchronizer keeps sampling during a ``ring_clk`` reset, so it has refilled by the time the reset ends (the minimum reset length of 8 ``ring_clk`` cycles exceeds its two stages), and the first read after a ``ring_clk`` reset alone returns the flag as it stands. After both resets ``STATUS`` reads 0x0002.
 
 Parameters of a tile
 ~~~~~~~~~~~~~~~~~~~~
@@ -259,10 +302,10 @@ Each reset is synchronized into its own domain by two flip-flops and then acts s
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles, with ``clk`` running
-     - Input unit, controller, engine valid bits and output unit return to idle; tiles in the block are lost. The active set returns to its reset values and ``STATUS`` bit 1 is set. The acknowledge drops. The ring keeps forwarding and keeps its shadow set, commit set and request, so a pending commit is taken at the first tile after the reset.
+     - Input unit, controller, engine valid bits and output unit return to idle; tiles in the block are lost. The active set returns to its reset values, ``STATUS`` bit 1 is set and, in release 1.2, bit 3 is cleared. The acknowledge drops. The ring keeps forwarding and keeps its shadow set, commit set and request, so a pending commit is taken at the first tile after the reset.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles, with ``ring_clk`` and ``clk`` running
-     - The ring node empties, ``ring_out_valid`` goes low, the shadow set returns to its reset values and the request and ``STATUS`` bit 2 drop. The commit set keeps its value, so a copy that the ``clk`` side is making at that moment takes consistent data. Commits stay refused until the synchronized acknowledge is low. The ``clk`` domain carries on with its active set.
+     - The ring node empties, ``ring_out_valid`` goes low, the shadow set returns to its reset values and the request and ``STATUS`` bit 2 drop. ``STATUS`` bit 3 keeps the ``clk`` domain's flag. The commit set keeps its value, so a copy that the ``clk`` side is making at that moment takes consistent data. Commits stay refused until the synchronized acknowledge is low. The ``clk`` domain carries on with its active set.
    * - both
      - the longer of the two
      - The whole block returns to its reset state. ``STATUS`` reads 0x0002 afterwards.
@@ -288,6 +331,16 @@ Outcomes where requests meet
      - The commit is taken only if its synchronized request is already high in that cycle; otherwise it waits for the next tile
    * - Ring word at a channel whose ``clk`` domain is in reset
      - Executed and forwarded as usual
+   * - TUSER beat that cuts a tile short and takes a commit (release 1.2)
+     - The commit is taken, ``STATUS`` bit 1 clears and bit 3 is set
+   * - Cut while a commit request is crossing (release 1.2)
+     - Bit 3 is set. The commit is taken at that beat only if its synchronized request is already high, and bit 3 stays set either way. A commit taken at a later TUSER beat that cuts no tile clears it
+   * - ``STATUS`` read in the first ``ring_clk`` cycle after a ``ring_clk`` reset alone (release 1.2)
+     - Bit 3 returns the flag as it stands
+   * - ``STATUS`` read in the first ``ring_clk`` cycle after a ``clk`` reset alone (release 1.2)
+     - Bit 1 reads 1 and bit 3 reads 0. The flag clears two ``clk`` periods after the first edge that samples ``rst_n`` low, and the minimum reset of 16 cycles leaves at least 13 more periods (11.5 ns at 888 ps) before it ends, more than one ``ring_clk`` period plus the crossing
+   * - ``STATUS`` read in the first ``ring_clk`` cycle after both resets
+     - 0x0002
 
 Scan
 ----

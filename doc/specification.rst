@@ -220,7 +220,7 @@ The statement of work estimates about 50,000 placed cells. The sign-off limits h
 Clocking
 --------
 
-``clk`` enters on the north edge over the engine and drives one balanced tree. The SRAM clock pins hang on an earlier branch than the registers that capture their data and drive their inputs, so the SRAMs' 50 ps input hold is met by skew and not by delay cells. The skew of ``clk`` between registers must stay within 5% of the period (47 ps, and 44 ps in the faster grade) at every corner, which the project's clock report (``make clock-report``) checks on the final layout along with the insertion delay and the SRAMs' lead. ``ring_clk`` drives the ring node alone and is asynchronous to ``clk``. Four signals cross between the domains: the commit request, the acknowledge and the ``clk`` reset flag, each through a two-flip-flop synchronizer, and the commit set, which is stable whenever the synchronized request that qualifies it is high. Clock gates (the kit's ICG cell) gate the input unit's lanes, the read captures, the output serializer, the shadow set and the idle engine, and each is held open while its domain is in reset and while ``scan_en`` is high. In shift mode both clocks run at 100 MHz and every flip-flop is on one of 16 scan chains, 15 on ``clk`` and one on ``ring_clk``.
+``clk`` enters on the north edge over the engine and drives one balanced tree. The SRAM clock pins hang on an earlier branch than the registers that capture their data and drive their inputs, so the SRAMs' 50 ps input hold is met by skew and not by delay cells. The skew of ``clk`` between registers must stay within 5% of the period (47 ps, and 44 ps in the faster grade) at every corner, which the project's clock report (``make clock-report``) checks on the final layout along with the insertion delay and the SRAMs' lead. ``ring_clk`` drives the ring node alone and is asynchronous to ``clk``. Four signals cross between the domains: the commit request, the acknowledge and the ``clk`` reset flag, each through a two-flip-flop synchronizer, and the commit set, which is stable whenever the synchronized request that qualifies it is high. Release 1.2 adds a fifth, the tile-cut flag, through a synchronizer of its own (section Tile cut short). Clock gates (the kit's ICG cell) gate the input unit's lanes, the read captures, the output serializer, the shadow set and the idle engine, and each is held open while its domain is in reset and while ``scan_en`` is high. In shift mode both clocks run at 100 MHz and every flip-flop is on one of 16 scan chains, 15 on ``clk`` and one on ``ring_clk``.
 
 Speed grades
 ------------
@@ -289,3 +289,46 @@ The layout that passes sign-off is the frozen one, and the delivered database is
 Cells are tried in order of their worst setup slack, largest first, in batches that double after a batch that keeps the margins and halve after one that breaks them; a single cell that breaks them, or one within 2 ps of the setup margin, is refused. Each batch is timed in func mode at SS for setup and at FF for hold, with the routed parasitics. Shift mode is then timed in a session of its own, and any exchanged cell on a shift path that misses a margin is put back. The margins are 8 ps of setup and 8 ps of hold on the stage's own timing in release 1.0: on the signed-off layout that timing was up to 7.5 ps kinder than sign-off's on single endpoints, for setup and for hold, although it read the worst setup endpoint lower than sign-off. The faster grade keeps 8 ps of setup and 5 ps of hold, set from the same comparison on its own frozen layout (``make recover-correlate``), where the stage was up to 6.6 ps kinder on setup and 9.1 ps on hold; its hold margin sits under the start layout's 5.8 ps, because an exchange to RVT only slows data paths.
 
 The recovered layout has its own sign-off configuration (``signoff/rubicon_rot_recovery.toml``) with the same limits, which holds logic, placement, clock tree, pins, pin order, outline and every signal layer frozen against the signed-off final layout, and adds a goal on leakage. ``make recover-vt-mix`` writes its Vt mix, and ``make leakage`` reports leakage and total power of both layouts at SS and TT with the same activity.
+
+Tile cut short (release 1.2)
+----------------------------
+
+A TUSER beat inside a tile drops the partial tile, and up to release 1.1 nothing tells the chip's software that a tile was lost. Release 1.2 adds ``STATUS`` bit 3, "tile cut short", as a functional ECO on the delivered database of each grade. The behaviour at the ports is given in the interface document (section Tile cut short).
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Register
+     - Clock
+     - Function
+   * - ``u_in_pack.tile_cut``
+     - ``clk``
+     - high for one cycle after a TUSER beat that the input unit accepts while it fills a tile, registered beside ``tile_start``
+   * - ``u_ctrl.cut_flag``
+     - ``clk``
+     - set by ``tile_cut``, else cleared by a taken commit, and cleared by the ``clk`` reset. The set comes first, so a TUSER beat that cuts a tile and takes a commit leaves the flag set
+   * - ``u_ring.u_cut_sync``
+     - ``ring_clk``
+     - two-flip-flop synchronizer without reset, like the one of the ``clk`` reset flag. Its output is bit 3 of the ``STATUS`` read data
+
+The flag is a level that changes at most once a TUSER beat, so the synchronizer carries it as it carries the ``clk`` reset flag. The crossing is bounded at 500 ps in ``constraints/eco_status.sdc``, tighter than the other crossings, because the lag that the interface states needs the flag at the first stage within one ``ring_clk`` period less two ``clk`` periods and the ``clk`` tree's insertion delay. Only the ECO stage, the ECO's sign-off modes (after the mode's own SDC) and the ECO's hand-off SDC read that file.
+
+Estimate
+~~~~~~~~
+
+The change adds 4 flip-flops and 14 gates: 2 for the cut (a NOR3 of the beat's valid, TUSER and filling bits and an AND2 with the reset), 4 for the flag (a NOR2 and an AND2 for the take, an OR2 for the flag's hold and an AOI21 with the cut and the reset), one inverter ahead of each synchronizer stage, and 6 for the read (three AND5 of the address, hops, done, write and reset bits at zero, a NOR3 of the valid, address bit 3 and the synchronized flag, an AND4, and an OR2 with the old next value of ``ring_out_data[3]``). That is 18 cells. About 55 nets are routed again: the 18 new ones, the 26 register outputs or their buffered copies that gain a load, three clock leaves, three scan-enable nets, three shift-in nets and the D net of ``ring_out_data[3]``. The ECO's sign-off configurations bound the cells added at 36, the nets routed again at 120, and the cells moved at 0.
+
+Application to each layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's and 1.1's RTL, scripts and databases stay as they are. The RTL and bench change is one patch (``eco/status_tile_cut.patch``) that ``make eco-src`` applies to a copy in ``build/eco/src``, named by the design descriptions ``design_eco.json`` and ``design_fast_eco.json``. ``make eco-synth`` synthesizes the patched copy for the grade, and that netlist is the reference of the ECO's sign-off.
+
+The ECO is a stage of the flow (``flow/eco_status.tcl``, ``make eco-status``), the same script for both grades, on the grade's recovered database and parasitics. It finds the registers that it reads by their RTL names and writes its cells and connections by hand, because no tool computes a functional patch. Flip-flops have only QN, and synthesis lets each register store its next value and show the inverse on QN, so the new flip-flops do the same. The stage does not take that for granted for the registers that it reads: it derives the polarity of each one's QN from the layout, the reset synchronizers from the inverters between the reset port and each stage, the registers with a reset or a port input from the constant that their D pin takes while the reset is held (by case analysis in the timer), and the commit synchronizer from its source. It stops if a polarity cannot be derived, and reads each register from its buffered copy nearest the new cell. All new cells are RVT.
+
+New cells start at the centre of the registers that they read, and the detailed placer puts them into free sites with every other cell locked. The fillers under them are removed and every other filler is put back as it was, and filler placement closes the gaps after routing. Each new flip-flop takes the clock leaf of the nearest flip-flop whose leaf leads back to its own clock port through buffers and inverters alone, so never a gated leaf, and goes into the scan chain just ahead of that flip-flop, the synchronizer's two stages in order on the ``ring_clk`` chain, so no chain ends on a synchronizer's first stage. The nets whose pins changed lose their wires and are routed again by incremental global routing and detailed routing. The stage then times func mode at SS and FF with the new extraction and stops on negative slack. It writes its database, DEF, netlist, parasitics and reports (``reports/eco_status``), ``make eco-status-gds`` merges its GDS, ``make eco-views`` writes the hand-off views of the ECO database into ``handoff_eco`` of the grade's build folder, and ``make eco-vt-mix`` its Vt-mix report.
+
+The ECO database has its own sign-off configuration for each grade (``signoff/rubicon_rot_eco.toml`` and ``signoff/rubicon_rot_fast_eco.toml``) with the grade's limits, which holds placement, clock tree, pins, pin order, outline and the supply layers M8 and M9 with their vias frozen against the recovered database, except for the four new clock sinks. In release 1.2 the ECO database is the delivered one of each grade.
