@@ -13,6 +13,20 @@ rubicon_rot,setup_slack_ns,0.028859
 rubicon_rot,synth_cells,40165
 rubicon_rot,timed_endpoints,32772
 rubicon_rot,wire_length_um,234014
+rubicon_rot-eco,bench_tile_cycles,12612
+rubicon_rot-eco,cell_area_um2,6634.47
+rubicon_rot-eco,core_area_um2,31371.5
+rubicon_rot-eco,die_area_um2,31371.5
+rubicon_rot-eco,excepted_endpoints,400
+rubicon_rot-eco,exceptions,28
+rubicon_rot-eco,hold_slack_ns,0.008737
+rubicon_rot-eco,max_delays_ns,15.441
+rubicon_rot-eco,period_ns,0.941
+rubicon_rot-eco,power_mw,78.5537
+rubicon_rot-eco,setup_slack_ns,0.011536
+rubicon_rot-eco,synth_cells,41414
+rubicon_rot-eco,timed_endpoints,32788
+rubicon_rot-eco,wire_length_um,234481
 rubicon_rot-recovery,bench_tile_cycles,12612
 rubicon_rot-recovery,cell_area_um2,6631.6
 rubicon_rot-recovery,core_area_um2,31371.5
@@ -41,6 +55,20 @@ rubicon_rot_fast,setup_slack_ns,0.026586
 rubicon_rot_fast,synth_cells,40888
 rubicon_rot_fast,timed_endpoints,32772
 rubicon_rot_fast,wire_length_um,233449
+rubicon_rot_fast-eco,bench_tile_cycles,12612
+rubicon_rot_fast-eco,cell_area_um2,6656.92
+rubicon_rot_fast-eco,core_area_um2,31371.5
+rubicon_rot_fast-eco,die_area_um2,31371.5
+rubicon_rot_fast-eco,excepted_endpoints,400
+rubicon_rot_fast-eco,exceptions,28
+rubicon_rot_fast-eco,hold_slack_ns,0.00769
+rubicon_rot_fast-eco,max_delays_ns,15.388
+rubicon_rot_fast-eco,period_ns,0.888
+rubicon_rot_fast-eco,power_mw,83.1695
+rubicon_rot_fast-eco,setup_slack_ns,0.011095
+rubicon_rot_fast-eco,synth_cells,40282
+rubicon_rot_fast-eco,timed_endpoints,32788
+rubicon_rot_fast-eco,wire_length_um,234415
 rubicon_rot_fast-recovery,bench_tile_cycles,12612
 rubicon_rot_fast-recovery,cell_area_um2,6654.05
 rubicon_rot_fast-recovery,core_area_um2,31371.5
