@@ -198,3 +198,76 @@ Checks of the hand-off views
 ``make liberty-check`` reads each corner's Liberty view in OpenSTA around a wrapper with the port budgets of the functional constraints (without driving cells and without the lines that name inner pins), and times the same ports flat on the delivered DEF with its extraction at the same corner. For each input it takes the setup and hold figure that an arc holds (data delay plus setup or hold margin, less the capture clock's latency), and for each output the clock-to-output time from the clock port, largest and smallest, each for rise and fall and each clock. A figure fails when the view is more than 5 ps kinder than flat timing, or more than 25 ps harsher. The integration notes give the measured differences. Ports that cannot be compared are listed in the report with their reason: the clock inputs, the resets, which are bounded by a maximum delay and not timed against a clock, unread inputs, ``scan_en`` and constant outputs. ``make liberty-check-fault`` checks the FF view against SS flat timing, and a copy of the SS view with one setup arc lowered by 30 ps, and both must fail with the planted figure.
 
 Each figure is compared at one point of the view's tables only, zero input slew and the 5 fF output load of the constraints, so the rest of each table is not checked.
+
+Release 1.2 ECO
+---------------
+
+The ECO's patch (``eco/status_tile_cut.patch``) changes a copy of the testbench along with the RTL, so the locked testbench in ``tb/`` stays release 1.0's and 1.1's. ``make eco-bench`` runs the patched bench's twelve runs on the patched RTL in the simulator, the ten above and two new ones, in 20.8 seconds in all. The ECO's sign-off configurations run the same twelve in Verilator.
+
+* ``test=status`` reads ``STATUS`` on every ``ring_clk`` edge. It checks no set from 20 beats discarded while waiting, from a complete tile that takes a commit, or from a TUSER beat right after beat 4,095; a set from cuts in place of beat 1, beat 2,048 and beat 4,095, each cleared by the commit taken at a later TUSER beat; and a TUSER beat that cuts a tile and takes a commit, after which bit 0 drops, bit 3 stays set and the next tile uses the new set.
+* ``test=status_resets`` checks the clearing by a ``clk`` reset in mid-tile with the source still sending and random ring traffic (``STATUS`` reads 0x0002 afterwards), no set from a TUSER beat while waiting, the flag kept across a ``ring_clk`` reset alone (the first access after it reads 0x000A) and a later commit still clearing it, a cut during a ``ring_clk`` reset (first access 0x0008), and both resets from 0x000D (first access 0x0002).
+
+The bench's model of the ring predicts bit 3 in every ``STATUS`` reply of every run instead of masking it: a reply registered before the third ``ring_clk`` edge after the flag's event must carry the old value, the third may carry either, and from the fourth on it must carry the new one. In ``test=status`` each change is timed at both phases of ``ring_clk`` against the event, and the bench also checks that the edge at which the new value first shows (3 or 4) is the one the phase predicts, which catches a synchronizer with a stage too many or too few. Measured at 941 ps, the first reply with the new value came at edge 4 when the first ``ring_clk`` edge fell within two ``clk`` periods of the event (three sets, one clear) and at edge 3 otherwise (one set, two clears); at 888 ps the bounds were the same.
+
+Each new check was seen to fail on a broken copy of the patched RTL, run with the two new runs only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Planted fault
+     - ``status``
+     - ``status_resets``
+     - First error
+   * - a taken commit does not clear the flag
+     - fail
+     - fail
+     - take after a cut, bit 3 reads 1 at edge 4
+   * - a TUSER beat while waiting sets it
+     - fail
+     - fail
+     - TUSER while waiting, bit 3 reads 1
+   * - a take wins over a cut in one beat
+     - fail
+     - pass
+     - cut and take in one beat, bit 3 reads 0 at edge 4
+   * - the ``ring_clk`` reset clears the synchronizer
+     - pass
+     - fail
+     - first access after the reset reads 0x0002, expected 0x000A
+   * - one synchronizer stage more
+     - fail
+     - fail
+     - cut at beat 1, bit 3 reads 0 at edge 4
+   * - one synchronizer stage less
+     - fail
+     - pass
+     - edge of the first new value differs from the phase's, and bit 3 reads 1 at edge 2
+   * - the ``ring_clk`` reset holds the synchronizer
+     - pass
+     - fail
+     - cut during the ring reset, first access 0x0000, expected 0x0008
+   * - no ``clk`` reset of the flag, no start value
+     - fail
+     - fail
+     - bit 3 reads x after both resets
+   * - no ``clk`` reset of the flag, a start value given
+     - pass
+     - fail
+     - ``clk`` reset in mid-traffic, bit 3 reads 1
+   * - no cut at beat 1
+     - fail
+     - pass
+     - cut at beat 1, bit 3 reads 0
+   * - no cut at beat 4,095
+     - fail
+     - pass
+     - cut at beat 4,095, bit 3 reads 0
+   * - a complete tile sets it
+     - fail
+     - fail
+     - TUSER while waiting, bit 3 reads 1
+
+The ECO database gets the project's own checks as the recovered one does (``make eco-checks``): the line latency and the four-state check on the patched RTL, the four-state check on the patched RTL's synthesized netlist and on the ECO netlist, and the scan shift through the ECO netlist, with the chains traced from it. ``make eco-view-checks`` runs the LEF and Liberty checks on its views, and ``make eco-equivalence`` proves the ECO netlist equal to the patched RTL with the equivalence checker, as CI does for the placed netlist.
+
+A cut accepted in the two ``clk`` cycles before a ``clk`` reset takes effect sets the flag until the reset clears it, so the bench treats bit 3 as free during a ``clk`` reset. The bench drives ``ring_rst_n`` at the phase that the existing runs use, which can fall on a rising ``ring_clk`` edge; both simulators resolve it the same way, and the race is left as it is.
