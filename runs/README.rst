@@ -142,3 +142,21 @@ Each run that decided something about the layout has a record in this folder. Th
      - see record
      - 18,027 and 18,050
      - release 1.1, both grades from a clean checkout
+   * - :doc:`eco_status`, release 1.0
+     - sign-off
+     - +11.5
+     - 0
+     - +8.7 (FF)
+     - no congestion marker
+     - 0
+     - 6,634.5 of cells
+     - 18 cells added for ``STATUS`` bit 3, none moved; delivered in release 1.2
+   * - :doc:`eco_status`, faster grade
+     - sign-off
+     - +11.1
+     - 0
+     - +7.7 (FF)
+     - no congestion marker
+     - 0
+     - 6,656.9 of cells
+     - 18 cells added, none moved; delivered in release 1.2
