@@ -1,9 +1,9 @@
 BACK_DIR ?= build/back
 BACK_THREADS ?= 8
 FINAL_DIR := $(FLOW_DIR)/final
-VIEW_DIR := $(FLOW_DIR)/handoff
+VIEW_DIR := $(FLOW_DIR)/handoff_eco
 VIEW_CORNERS := SS TT FF
-VIEW_SOURCE := $(FLOW_DIR)/recover
+VIEW_SOURCE := $(FLOW_DIR)/eco_status
 CLOCK_CORNERS := SS TT FF
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_OUT ?= build/signoff/rubicon_rot
@@ -99,7 +99,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# hand-off views of the recovered database, the delivered one; timing views one corner a session
+# hand-off views of the delivered database; timing views one corner a session
 $(VIEW_DIR)/views.sha: $(VIEW_SOURCE).odb FORCE
 	$(call stamp,$@,laypnr,$(VIEW_SOURCE).odb $(VIEW_SOURCE).spef $(BACK_COMMON) flow/views.tcl tools/views_timer.tcl)
 
@@ -123,8 +123,8 @@ $(VIEW_DIR)/$(TOP)_rcmax.spef $(VIEW_DIR)/$(TOP)_rcmin.spef: $(VIEW_SOURCE).odb
 	@mkdir -p $(@D)
 	cp $(VIEW_SOURCE).spef $@
 
-# an ECO's views carry its own constraints after the mode's
-VIEW_SDC_EXTRA ?=
+# the ECO's views carry its own constraints after the mode's
+VIEW_SDC_EXTRA := constraints/eco_status.sdc
 
 $(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_SDC_EXTRA)
 	@mkdir -p $(@D)
@@ -267,11 +267,10 @@ ECO_FLOW_DIR := $(FLOW_DIR)/eco
 ECO_NETLIST := $(ECO_FLOW_DIR)/synth/$(TOP).v
 ECO_CONFIG ?= signoff/$(SIGNOFF_NAME)_eco.toml
 ECO_OUT ?= build/signoff/$(SIGNOFF_NAME)-eco
-ECO_VIEW_DIR := $(FLOW_DIR)/handoff_eco
 ECO_CHECKS_DIR := $(FLOW_DIR)/checks_eco
 ECO_VT_MIX ?= runs/$(if $(GRADE),$(GRADE)_)eco_vt_mix.txt
 
-.PHONY: eco-synth eco-status eco-status-gds eco-views eco-view-checks eco-checks eco-equivalence eco-vt-mix signoff-eco
+.PHONY: eco-synth eco-status eco-status-gds recover-views recover-view-checks recover-lef-compare eco-checks eco-equivalence eco-vt-mix signoff-eco
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL)"
@@ -299,16 +298,20 @@ $(FLOW_DIR)/eco_status.gds: $(FLOW_DIR)/eco_status_gds.sha
 	  --allow-empty 'fakeram_.*' --out $@ > $(FLOW_LOGS)/eco_status_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_status_gds.log; exit 1; }
 	@tail -1 $(FLOW_LOGS)/eco_status_gds.log
 
-# hand-off views of the ECO database, in a folder of their own
-ECO_VIEW_VARS = VIEW_SOURCE=$(FLOW_DIR)/eco_status VIEW_DIR=$(ECO_VIEW_DIR) VIEW_SDC_EXTRA=constraints/eco_status.sdc
+# release 1.1's hand-off views, of the recovered database, and their checks; 'make views' and 'make view-checks'
+# are those of the ECO database, which release 1.2 delivers
+RECOVER_VIEW_VARS = VIEW_SOURCE=$(FLOW_DIR)/recover VIEW_DIR=$(FLOW_DIR)/handoff VIEW_SDC_EXTRA=
 
-eco-views: eco-status eco-status-gds
-	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+recover-views: recover recover-gds
+	$(MAKE) --no-print-directory views $(RECOVER_VIEW_VARS)
 
-eco-view-checks:
-	$(MAKE) --no-print-directory -k lef-check lef-compare liberty-check $(ECO_VIEW_VARS) \
-	  LIBCHECK_DEF=$(FLOW_DIR)/eco_status.def LIBCHECK_SPEF=$(FLOW_DIR)/eco_status.spef LIBCHECK_DIR=$(FLOW_DIR)/libcheck_eco \
-	  VIEW_CHECK_DIR=$(FLOW_DIR)/view_checks_eco
+recover-view-checks:
+	$(MAKE) --no-print-directory -k lef-check liberty-check $(RECOVER_VIEW_VARS) \
+	  LIBCHECK_DEF=$(FLOW_DIR)/recover.def LIBCHECK_SPEF=$(FLOW_DIR)/recover.spef LIBCHECK_DIR=$(FLOW_DIR)/libcheck_recover \
+	  VIEW_CHECK_DIR=$(FLOW_DIR)/view_checks_recover
+
+recover-lef-compare:
+	$(MAKE) --no-print-directory lef-compare $(RECOVER_VIEW_VARS)
 
 # the ECO netlist against the patched RTL
 eco-equivalence: eco-synth eco-status
