@@ -33,7 +33,7 @@ include scripts/view_checks.mk
 -include scripts/liberty_check.mk
 include eco/eco.mk
 
-.PHONY: test test-fast model-test model-accuracy vectors signoff-ci signoff-ci-eco early signoff signoff-release-1.0 signoff-fast signoff-grade eco-lef-compare layout_image
+.PHONY: test test-fast model-test model-accuracy vectors signoff-ci signoff-ci-eco early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image
 
 # checks of every landing
 test: model-test signoff-ci signoff-ci-eco place_detail check_floorplan check_floorplan_test early checks equivalence test-fast
@@ -73,9 +73,9 @@ signoff:
 	@mkdir -p build
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory -j 2 -k signoff-release-1.0 signoff-fast; echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory -k recover-lef-compare GRADE=fast; echo $$? >> build/signoff.status
+	$(MAKE) --no-print-directory -k lef-compare GRADE=; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k lef-compare GRADE=fast; echo $$? >> build/signoff.status
-	$(MAKE) --no-print-directory -k eco-lef-compare GRADE=; echo $$? >> build/signoff.status
-	$(MAKE) --no-print-directory -k eco-lef-compare GRADE=fast; echo $$? >> build/signoff.status
 	@cat build/signoff.status | tr '\n' ' '; echo '(both grades; pins of the faster grade, of the ECO and of the faster grade ECO against release 1.0)'
 	@! grep -q -v '^0$$' build/signoff.status
 
@@ -85,19 +85,15 @@ signoff-release-1.0:
 signoff-fast:
 	$(MAKE) --no-print-directory signoff-grade GRADE=fast
 
-signoff-grade: final gds recover recover-gds views eco-synth eco-status eco-status-gds eco-views
+signoff-grade: final gds recover recover-gds recover-views eco-synth eco-status eco-status-gds views
 	@mkdir -p $(BACK_DIR)
 	$(MAKE) --no-print-directory signoff-full; echo $$? > $(BACK_DIR)/grade.status
 	$(MAKE) --no-print-directory signoff-recovery; echo $$? >> $(BACK_DIR)/grade.status
 	$(MAKE) --no-print-directory signoff-eco; echo $$? >> $(BACK_DIR)/grade.status
-	$(MAKE) --no-print-directory -k checks xprop-final scan-sim-final view-checks CHECKS_FINAL_NETLIST=$(FLOW_DIR)/recover.v; echo $$? >> $(BACK_DIR)/grade.status
-	$(MAKE) --no-print-directory -k eco-checks eco-view-checks eco-equivalence; echo $$? >> $(BACK_DIR)/grade.status
+	$(MAKE) --no-print-directory -k checks xprop-final scan-sim-final recover-view-checks CHECKS_FINAL_NETLIST=$(FLOW_DIR)/recover.v; echo $$? >> $(BACK_DIR)/grade.status
+	$(MAKE) --no-print-directory -k eco-checks view-checks eco-equivalence; echo $$? >> $(BACK_DIR)/grade.status
 	@cat $(BACK_DIR)/grade.status | tr '\n' ' '; echo '(frozen, recovery and ECO sign-off, own checks of the recovery and of the ECO) of $(SIGNOFF_NAME)'
 	@! grep -q -v '^0$$' $(BACK_DIR)/grade.status
-
-# the ECO's abstract against release 1.0's
-eco-lef-compare:
-	$(MAKE) --no-print-directory lef-compare VIEW_DIR=$(FLOW_DIR)/handoff_eco
 
 # picture of the delivered layout of the grade for the README, drawn wide and reduced to 900 pixels and 16 colours
 LAYOUT_IMAGE := doc/images/layout$(if $(GRADE),_$(GRADE)).png

@@ -1,6 +1,6 @@
-VIEW_DIR ?= $(FLOW_DIR)/handoff
-LIBCHECK_DEF ?= $(FLOW_DIR)/recover.def
-LIBCHECK_SPEF ?= $(FLOW_DIR)/recover.spef
+VIEW_DIR ?= $(FLOW_DIR)/handoff_eco
+LIBCHECK_DEF ?= $(FLOW_DIR)/eco_status.def
+LIBCHECK_SPEF ?= $(FLOW_DIR)/eco_status.spef
 LIBCHECK_DIR ?= $(FLOW_DIR)/libcheck
 LIBCHECK_CORNERS := SS TT FF
 LIBCHECK_THREADS ?= 4
