@@ -155,5 +155,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 29
      - Tap polarity was derived only for the resets, and the views and Vt-mix report of the delivered database were not planned from the ECO database.
      - minor
-     - The stage derives the polarity of every register that it reads and follows each copy's inverters; ``make eco-views`` and ``make eco-vt-mix`` build the views and the report from the ECO database.
-     - ECO sign-off equiv; ``make eco-view-checks``; release 1.2 run.
+     - The stage derives the polarity of every register that it reads and follows each copy's inverters; ``make views`` and ``make vt-mix`` build the views and the report from the ECO database.
+     - ECO sign-off equiv; ``make view-checks``; release 1.2 run.

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Rubicon-ROT is delivered as a hard block in two speed grades, release 1.0 at 941 ps and the faster grade at 888 ps. The chip places 24 copies in a row, each between the image aligner to the north and the defect comparator to the south, and joins their register rings from west to east. This page lists what the parent must provide and what it can rely on. Both grades have the same outline, pins and power pins, and section Faster speed grade lists what differs.
+Rubicon-ROT is delivered as a hard block in two speed grades, release 1.0 at 941 ps and the faster grade at 888 ps. The chip places 24 copies in a row, each between the image aligner to the north and the defect comparator to the south, and joins their register rings from west to east. This page lists what the parent must provide and what it can rely on. Both grades have the same outline, pins and power pins, and section Faster speed grade lists what differs. Release 1.2 adds ``STATUS`` bit 3 to both grades as an ECO, and section Release 1.2 lists what it changes at the block's boundary.
 
 Views
 -----
 
-The delivered database of each grade is its recovered one (:doc:`specification`, section Threshold-voltage recovery). ``make views`` writes its hand-off views into ``build/flow/handoff``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff``; ``make signoff`` builds both. The figures below are those of the release run of both grades (run record "Release 1.1") unless a section names another.
+In release 1.2 the delivered database of each grade is its ECO database (:doc:`specification`, section Tile cut short), made from the recovered one of release 1.1 (section Threshold-voltage recovery). ``make views`` writes its hand-off views into ``build/flow/handoff_eco``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_eco``. ``make recover-views`` still writes release 1.1's views of the recovered databases into ``handoff``, and ``make signoff`` builds all four sets. The figures below are those of the release run of both grades (run record "Release 1.2") unless a section names another.
 
 .. list-table::
    :header-rows: 1
@@ -16,25 +16,25 @@ The delivered database of each grade is its recovered one (:doc:`specification`,
      - How it is written
      - What was checked on it
    * - ``rubicon_rot.gds``
-     - the recovered DEF merged with the kit's cell layouts by KLayout; the SRAMs stay the kit's abstract macros
-     - sign-off ``drc`` and ``lvs`` of the recovery configuration
+     - the ECO DEF merged with the kit's cell layouts by KLayout; the SRAMs stay the kit's abstract macros
+     - sign-off ``drc`` and ``lvs`` of the ECO configuration
    * - ``rubicon_rot.def``
-     - written by the recovery stage before extraction
-     - sign-off ``placement``, ``routing``, ``grid``, ``frozen`` against the signed-off layout
+     - written by the ECO stage before extraction
+     - sign-off ``placement``, ``routing``, ``grid``, ``frozen`` against the recovered layout
    * - ``rubicon_rot.v``
-     - the recovered netlist without taps and fillers
-     - sign-off ``equiv``, ``rtl``, ``gatesim``; the four-state and scan shift checks
+     - the ECO netlist without taps and fillers
+     - sign-off ``equiv`` (against the patched RTL's netlist), ``rtl``, ``gatesim``; the equivalence checker against the patched RTL (``make eco-equivalence``); the four-state and scan shift checks
    * - ``rubicon_rot.lef``
-     - abstract with pins and obstructions, from the recovered database
-     - ``make lef-check`` against the DEF; in the faster grade also ``make lef-compare`` against release 1.0's abstract
+     - abstract with pins and obstructions, from the ECO database
+     - ``make lef-check`` against the DEF and ``make lef-compare`` against release 1.0's abstract
    * - ``rubicon_rot_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models, each in a session of its own corner, so that the fast view does not take the slow clock-to-output, from the recovered database and its parasitics, with an SDC without driving cells
+     - timing models, each in a session of its own corner, so that the fast view does not take the slow clock-to-output, from the ECO database and its parasitics, with an SDC without driving cells and with the inputs of a gate that carry one signal timed one by one
      - ``make liberty-check`` against flat timing of the DEF at the same corner (section Timing views)
    * - ``rubicon_rot_rcmax.spef``, ``rubicon_rot_rcmin.spef``
-     - the recovery stage's extraction with the kit's rules
+     - the ECO stage's extraction with the kit's rules
      - sign-off ``parasitics`` extracts its own; the kit has one set of rules, so both files hold the same extraction
    * - ``rubicon_rot_func.sdc``, ``rubicon_rot_shift.sdc``
-     - the constraints of each mode, copied
+     - the constraints of each mode, followed by the ECO's bound on its new crossing
      - sign-off ``sdc``, ``constrained``, ``exceptions`` in both modes
 
 The SRAM timing and power views of the kit are typical only, so the block carries a 10% derate on the SRAMs at every corner, and every figure that depends on the SRAMs' timing or power, leakage among them, is an estimate.
@@ -44,7 +44,7 @@ Timing views
 
 Each Liberty view holds, for every port, setup and hold arcs against its clock and clock-to-output arcs, at the corner's voltage and temperature, with the block's own parasitics. The setup and hold arcs already include the block's 5% OCV derates. The clock-to-output arcs carry none, so the parent's own cell-delay derate of 5% must reach the block instance as it reaches the parent's cells; without it an output is up to 32 ps optimistic at SS. A cell-check derate must not be applied to the block on top.
 
-``make liberty-check`` times each view around a wrapper with the port budgets and compares every port's figures with the same ports timed flat on the recovered DEF and its extraction at the same corner. It fails where a view is more than 5 ps kinder than flat timing, which could hide a miss at the parent, or more than 25 ps harsher, which only costs margin. The largest differences measured on the delivered databases of both grades are below, in ps (``make liberty-check`` on the layouts that the release run rebuilt). Every figure agrees within 5.1 ps except the hold arcs of ``m_axis_tready``, which the views make harsher than flat timing by up to 19.6 ps; their cause was not found.
+``make liberty-check`` times each view around a wrapper with the port budgets and compares every port's figures with the same ports timed flat on the DEF that the view was written from and its extraction, at the same corner. It fails where a view is more than 5 ps kinder than flat timing, which could hide a miss at the parent, or more than 5 ps harsher. The largest differences on the ECO databases of both grades are below, in ps (``make view-checks`` in the release run of release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -57,19 +57,21 @@ Each Liberty view holds, for every port, setup and hold arcs against its clock a
      - Faster grade, harsher
    * - input setup, SS / TT / FF
      - 0.1 / 0.1 / 0.1
-     - 1.7 / 2.3 / 2.3
+     - 0.4 / 0.1 / 0.1
      - 0.2 / 0.1 / 0.1
-     - 5.1 / 3.3 / 2.5
+     - 0.2 / 0.1 / 0.1
    * - input hold, SS / TT / FF
      - 0.4 / 0.1 / 0.1
-     - 19.6 / 13.5 / 9.6
+     - 0.1 / 0.1 / 0.1
      - 0.2 / 0.1 / 0.1
-     - 14.6 / 9.8 / 6.8
+     - 0.2 / 0.1 / 0.1
    * - clock-to-output, SS / TT / FF
-     - 0.2 / 0.2 / 0.1
-     - 1.0 / 0.6 / 0.7
      - 0.2 / 0.1 / 0.1
-     - 1.2 / 0.7 / 0.5
+     - 1.0 / 0.6 / 0.7
+     - 0.2 / 0.1 / 0.2
+     - 1.0 / 0.7 / 0.5
+
+Release 1.1's views made the hold arcs of ``m_axis_tready`` up to 19.6 ps harsher than flat timing (14.6 ps in the faster grade), and the faster grade's ``s_axis_tuser`` hold arcs 13.5 ps harsher. The cause lay in the writing of the views. The place-and-route tool's timer, which writes them, takes the inputs of a gate that carry one signal as switching together and shortens such a cell's minimum delay by up to 21 ps at SS, where sign-off's timer and the flat timing of the check time each input alone. The path from ``m_axis_tready`` passes the output unit's AO32 cells, whose A2 and A3 share a net, into the registers of ``u_out_trim``, and that of ``s_axis_tuser`` an OA331 with two inputs on one net. Clock latency, capture register and table point were the same in both timers. The views are now written with that setting off, and every arc of every view agrees with flat timing within 1.1 ps; the limit on the harsher side came down from 25 ps to 5 ps with it, so a view written the old way would fail. The block's own hold, as sign-off judges it, makes no allowance for inputs that switch together either.
 
 Each figure is compared at one point of the view's tables, zero input slew and a 5 fF output load. The clock inputs, the resets (bounded by a maximum delay, not timed against a clock), the unread inputs, ``scan_en`` and the constant outputs are not compared, and the report lists each with its reason.
 
@@ -103,18 +105,24 @@ Test
      - Clock
      - Flip-flops
      - Inverted
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0, 1, 3, 7, 9, 11, 13
      - ``clk``
      - 489
      - yes
-   * - 2, 4, 6, 8, 10, 12, 14
+   * - 2, 4, 5, 6, 8, 10, 12
      - ``clk``
      - 490
      - no
+   * - 14
+     - ``clk``
+     - 491
+     - yes
    * - 15
      - ``ring_clk``
-     - 262
+     - 264
      - no
+
+These are the chains of release 1.2 in both grades. The ECO put ``u_ctrl.cut_flag`` on chain 5 and ``u_in_pack.tile_cut`` on chain 14, which changes the inversion of both, and the two stages of the new synchronizer on chain 15. In release 1.1 chains 5 and 14 held 489 (inverted) and 490 (not inverted) flip-flops, and chain 15 held 262.
 
 Faster speed grade
 ------------------
@@ -131,20 +139,46 @@ The faster grade drops into release 1.0's place on the chip. ``make lef-compare`
    * - ``clk`` period
      - 941 ps
      - 888 ps
-   * - hand-off views
-     - ``build/flow/handoff``
-     - ``build/fast/handoff``, with timing views of its own
+   * - hand-off views of release 1.2
+     - ``build/flow/handoff_eco``
+     - ``build/fast/handoff_eco``, with timing views of its own
    * - ``clk`` insertion delay at SS, mean over the registers
      - 300.9 ps
      - 297.5 ps
    * - ``clk`` skew at SS, TT, FF
      - 25.5, 20.0, 19.2 ps
-     - 24.4, 23.9, 24.5 ps
+     - 24.3, 23.8, 24.5 ps (release 1.1: 24.4, 23.9, 24.5)
    * - static IR drop inside the block
      - 0.78% (5.5 mV)
      - 0.83% (5.8 mV) with 4.24 mW per SRAM
    * - scan chains
-     - 16, of 489, 490 and 262 flip-flops
+     - 16, of 489, 490, 491 and 264 flip-flops
      - 16, of the same lengths and inversion
 
-The chains of the faster grade's delivered netlist, as traced by ``make scan-sim-final GRADE=fast``, have the same lengths, clocks and inversion as release 1.0's in the table of section Test, with 639 buffers and 124 inverters between the flip-flops in place of release 1.0's 709 and 12. Each grade's chains are stitched by location on its own placement, so the order of the flip-flops along a chain can differ, and scan patterns are made for each grade from its own netlist.
+The chains of the faster grade's delivered netlist, as traced by ``make scan-sim-final GRADE=fast`` on its ECO netlist, have the same lengths, clocks and inversion as release 1.0's in the table of section Test, with 639 buffers and 124 inverters between the flip-flops in place of release 1.0's 709 and 12. Each grade's chains are stitched by location on its own placement, so the order of the flip-flops along a chain can differ, and scan patterns are made for each grade from its own netlist.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS`` bit 3, "tile cut short" (:doc:`interface`, section Tile cut short), to both grades as an ECO on their recovered databases. Releases 1.0 and 1.1 read the bit as 0, and ``make signoff`` still rebuilds and signs them off unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - function
+     - ``STATUS`` bit 3 is set when a TUSER beat cuts a tile short and cleared by a taken commit or a ``clk`` reset. Nothing else at the ports changes
+   * - netlist
+     - 18 cells more (4 flip-flops, 14 gates, all RVT), in free sites; no cell moved, resized or removed, and no clock buffer added. The netlist is proved equal to the patched RTL, not to release 1.1's
+   * - scan chains
+     - chain 5 and chain 14 one flip-flop longer each, with their inversion changed, and chain 15 two longer (section Test)
+   * - timing views
+     - new views written from the ECO database, which the Liberty check holds to flat timing of that database. The ECO touches no port's path, but the port arcs of the two releases were not compared one by one. The views no longer carry the 7 to 20 ps of pessimism on the hold of ``m_axis_tready`` (section Timing views)
+   * - crossing
+     - a fifth crossing from ``clk`` to ``ring_clk``, inside the block, bounded at 500 ps by the hand-off SDC
+   * - outline, pins, power pins
+     - unchanged: ``make lef-compare`` finds each grade's release 1.2 abstract equal to release 1.0's in outline and in all 145 pins with their 1,511 shapes
+   * - supply grid and drop
+     - M8, M9 and their vias unchanged (sign-off ``frozen``); static drop as in release 1.1

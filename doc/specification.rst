@@ -329,6 +329,6 @@ Release 1.0's and 1.1's RTL, scripts and databases stay as they are. The RTL and
 
 The ECO is a stage of the flow (``flow/eco_status.tcl``, ``make eco-status``), the same script for both grades, on the grade's recovered database and parasitics. It finds the registers that it reads by their RTL names and writes its cells and connections by hand, because no tool computes a functional patch. Flip-flops have only QN, and synthesis lets each register store its next value and show the inverse on QN, so the new flip-flops do the same. The stage does not take that for granted for the registers that it reads: it derives the polarity of each one's QN from the layout, the reset synchronizers from the inverters between the reset port and each stage, the registers with a reset or a port input from the constant that their D pin takes while the reset is held (by case analysis in the timer), and the commit synchronizer from its source. It stops if a polarity cannot be derived, and reads each register from its buffered copy nearest the new cell. All new cells are RVT.
 
-New cells start at the centre of the registers that they read, and the detailed placer puts them into free sites with every other cell locked. The fillers under them are removed and every other filler is put back as it was, and filler placement closes the gaps after routing. Each new flip-flop takes the clock leaf of the nearest flip-flop whose leaf leads back to its own clock port through buffers and inverters alone, so never a gated leaf, and goes into the scan chain just ahead of that flip-flop, the synchronizer's two stages in order on the ``ring_clk`` chain, so no chain ends on a synchronizer's first stage. The nets whose pins changed lose their wires and are routed again by incremental global routing and detailed routing. The stage then times func mode at SS and FF with the new extraction and stops on negative slack. It writes its database, DEF, netlist, parasitics and reports (``reports/eco_status``), ``make eco-status-gds`` merges its GDS, ``make eco-views`` writes the hand-off views of the ECO database into ``handoff_eco`` of the grade's build folder, and ``make eco-vt-mix`` its Vt-mix report.
+New cells start at the centre of the registers that they read, and the detailed placer puts them into free sites with every other cell locked. The fillers under them are removed and every other filler is put back as it was, and filler placement closes the gaps after routing. Each new flip-flop takes the clock leaf of the nearest flip-flop whose leaf leads back to its own clock port through buffers and inverters alone, so never a gated leaf, and goes into the scan chain just ahead of that flip-flop, the synchronizer's two stages in order on the ``ring_clk`` chain, so no chain ends on a synchronizer's first stage. The nets whose pins changed lose their wires and are routed again by incremental global routing and detailed routing. The stage then times func mode at SS and FF with the new extraction and stops on negative slack. It writes its database, DEF, netlist, parasitics and reports (``reports/eco_status``), ``make eco-status-gds`` merges its GDS, ``make views`` writes the hand-off views of the ECO database into ``handoff_eco`` of the grade's build folder (``make recover-views`` those of the recovered database into ``handoff``), and ``make vt-mix`` and ``make eco-vt-mix`` its Vt-mix report.
 
 The ECO database has its own sign-off configuration for each grade (``signoff/rubicon_rot_eco.toml`` and ``signoff/rubicon_rot_fast_eco.toml``) with the grade's limits, which holds placement, clock tree, pins, pin order, outline and the supply layers M8 and M9 with their vias frozen against the recovered database, except for the four new clock sinks. In release 1.2 the ECO database is the delivered one of each grade.

@@ -191,11 +191,11 @@ The recovery stage stops when its start layout already misses a margin (``make r
 Checks of the hand-off views
 ----------------------------
 
-``make signoff`` checks the LEF and the Liberty views of each grade's delivered database, which sign-off does not read. Both read the views as built and never rebuild them, so a missing view fails the check.
+``make signoff`` checks the LEF and the Liberty views of each grade's ECO database, delivered in release 1.2 (``make view-checks``), and of its recovered database, release 1.1's (``make recover-view-checks``), which sign-off does not read. Both read the views as built and never rebuild them, so a missing view fails the check.
 
-``make lef-check`` compares the abstract with the DEF that it was written from: the outline, and each signal pin's name, direction, layer and shape. For each supply net the M9 shapes must equal the DEF's M9 stripes, since the parent connects to those, and every M1 and M2 shape of the supply pins must lie on a supply wire of the DEF. Obstructions are not compared. ``make lef-compare`` holds the faster grade's abstract to release 1.0's: the outline and every pin, supplies included, with its direction, use, layers and shapes. ``make lef-faults`` moves the ``clk`` pin by 0.96 um in a copy of the abstract, and both checks must then fail on that pin.
+``make lef-check`` compares the abstract with the DEF that it was written from: the outline, and each signal pin's name, direction, layer and shape. For each supply net the M9 shapes must equal the DEF's M9 stripes, since the parent connects to those, and every M1 and M2 shape of the supply pins must lie on a supply wire of the DEF. Obstructions are not compared. ``make lef-compare`` holds each ECO abstract, and ``make recover-lef-compare GRADE=fast`` the faster grade's recovered one, to release 1.0's: the outline and every pin, supplies included, with its direction, use, layers and shapes. ``make lef-faults`` moves the ``clk`` pin by 0.96 um in a copy of the abstract, and both checks must then fail on that pin.
 
-``make liberty-check`` reads each corner's Liberty view in OpenSTA around a wrapper with the port budgets of the functional constraints (without driving cells and without the lines that name inner pins), and times the same ports flat on the delivered DEF with its extraction at the same corner. For each input it takes the setup and hold figure that an arc holds (data delay plus setup or hold margin, less the capture clock's latency), and for each output the clock-to-output time from the clock port, largest and smallest, each for rise and fall and each clock. A figure fails when the view is more than 5 ps kinder than flat timing, or more than 25 ps harsher. The integration notes give the measured differences. Ports that cannot be compared are listed in the report with their reason: the clock inputs, the resets, which are bounded by a maximum delay and not timed against a clock, unread inputs, ``scan_en`` and constant outputs. ``make liberty-check-fault`` checks the FF view against SS flat timing, and a copy of the SS view with one setup arc lowered by 30 ps, and both must fail with the planted figure.
+``make liberty-check`` reads each corner's Liberty view in OpenSTA around a wrapper with the port budgets of the functional constraints (without driving cells and without the lines that name inner pins), and times the same ports flat on the delivered DEF with its extraction at the same corner. For each input it takes the setup and hold figure that an arc holds (data delay plus setup or hold margin, less the capture clock's latency), and for each output the clock-to-output time from the clock port, largest and smallest, each for rise and fall and each clock. A figure fails when the view is more than 5 ps kinder or more than 5 ps harsher than flat timing. The integration notes give the measured differences. Ports that cannot be compared are listed in the report with their reason: the clock inputs, the resets, which are bounded by a maximum delay and not timed against a clock, unread inputs, ``scan_en`` and constant outputs. ``make liberty-check-fault`` checks the FF view against SS flat timing, and a copy of the SS view with one setup arc lowered by 30 ps, and both must fail with the planted figure.
 
 Each figure is compared at one point of the view's tables only, zero input slew and the 5 fF output load of the constraints, so the rest of each table is not checked.
 
@@ -268,6 +268,6 @@ Each new check was seen to fail on a broken copy of the patched RTL, run with th
      - fail
      - TUSER while waiting, bit 3 reads 1
 
-The ECO database gets the project's own checks as the recovered one does (``make eco-checks``): the line latency and the four-state check on the patched RTL, the four-state check on the patched RTL's synthesized netlist and on the ECO netlist, and the scan shift through the ECO netlist, with the chains traced from it. ``make eco-view-checks`` runs the LEF and Liberty checks on its views, and ``make eco-equivalence`` proves the ECO netlist equal to the patched RTL with the equivalence checker, as CI does for the placed netlist.
+The ECO database gets the project's own checks as the recovered one does (``make eco-checks``): the line latency and the four-state check on the patched RTL, the four-state check on the patched RTL's synthesized netlist and on the ECO netlist, and the scan shift through the ECO netlist, with the chains traced from it. ``make view-checks`` runs the LEF and Liberty checks on its views (``make recover-view-checks`` on release 1.1's), and ``make eco-equivalence`` proves the ECO netlist equal to the patched RTL with the equivalence checker, as CI does for the placed netlist.
 
 A cut accepted in the two ``clk`` cycles before a ``clk`` reset takes effect sets the flag until the reset clears it, so the bench treats bit 3 as free during a ``clk`` reset. The bench drives ``ring_rst_n`` at the phase that the existing runs use, which can fall on a rising ``ring_clk`` edge; both simulators resolve it the same way, and the race is left as it is.
