@@ -96,11 +96,21 @@ Sign-off of the ECO databases, with ``--record``, against the recovered database
      - +8.7 ps
      - +7.7 ps
      - +7.7 ps
+   * - global-route overflow
+     - 0 (recovery routes nothing)
+     - no congestion marker
+     - 0 (recovery routes nothing)
+     - no congestion marker
    * - router violations, DRC markers
      - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
+   * - cells added, resized, removed, moved
+     - 
+     - 18, 0, 0, 0
+     - 
+     - 18, 0, 0, 0
    * - placed cells
      - 43,348
      - 43,366
