@@ -149,7 +149,7 @@ Each run that decided something about the layout has a record in this folder. Th
      - +8.7 (FF)
      - no congestion marker
      - 0
-     - 6,634.5 of cells
+     - 18,030
      - 18 cells added for ``STATUS`` bit 3, none moved; delivered in release 1.2
    * - :doc:`eco_status`, faster grade
      - sign-off
@@ -158,5 +158,14 @@ Each run that decided something about the layout has a record in this folder. Th
      - +7.7 (FF)
      - no congestion marker
      - 0
-     - 6,656.9 of cells
+     - 18,053
      - 18 cells added, none moved; delivered in release 1.2
+   * - :doc:`release_1_2`
+     - release sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 18,030 and 18,053
+     - release 1.2, both grades with their ECO from a clean checkout; releases 1.0 and 1.1 rebuilt
