@@ -29,7 +29,7 @@ Release 1.2 is commit ffa4b7d, with both speed grades and the functional ECO tha
    wire_length_um=2.3441e+05 power_mw=83.17 period_ns=0.888 setup_slack_ns=0.011095 hold_slack_ns=0.00769
    SIGNOFF PASS rubicon_rot_fast-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The project's own checks, for each grade in turn, first on the recovered database and then on the ECO database (the Liberty check prints its verdict alone on the last line of its report; the equivalence checker's verdict is shortened):
+The project's own checks, for each grade in turn, first on the recovered database and then on the ECO database (the Liberty check prints its verdict alone on the last line of its report). The equivalence checker proved each grade's ECO netlist equal to the patched RTL between the ECO's view checks; its verdict line stands in ``tools/README.rst``.
 
 .. code-block:: text
 
@@ -48,7 +48,6 @@ The project's own checks, for each grade in turn, first on the recovered databas
    PASS scan-sim-final
    PASS: build/flow/handoff_eco/rubicon_rot.lef against build/flow/eco_status.def: outline 354.24 x 88.56 um, 143 signal pins (143 shapes), ...
    PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode twoway, with registers free ...
    0 0 0 0 0 (frozen, recovery and ECO sign-off, own checks of the recovery and of the ECO) of rubicon_rot
 
 The faster grade's checks printed the same lines for ``build/fast``, and the end of the run compared the abstracts:
