@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13, a review of the signed-off layout added cases 14 to 20, and the review of the plan changed for release 1.2 (section Tile cut short of the specification), by one reviewer who saw only the requirements and the changed plan, added cases 21 to 29. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13, a review of the signed-off layout added cases 14 to 20, and the review of the plan changed for release 1.2 (section Tile cut short of the specification), by one reviewer who saw only the requirements and the changed plan, added cases 21 to 29. The review of the plan changed for release 1.3 (section Spare cells of the specification), again by one reviewer with only the requirements and the changed plan, added cases 30 to 38. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The stage derives the polarity of every register that it reads and follows each copy's inverters; ``make views`` and ``make vt-mix`` build the views and the report from the ECO database.
      - ECO sign-off equiv; ``make view-checks``; release 1.2 run.
+   * - 30
+     - The plan let a metal fix change a spare's flavour. The kit's LVT and SLVT cells add implant layers to the RVT footprint, so a change of flavour changes base layers.
+     - moderate
+     - The claim is removed: a metal-only fix uses the spares as RVT cells.
+     - Spare check (every spare RVT); specification, section Spare cells.
+   * - 31
+     - Spares are dont_touch, and the database refuses to disconnect a pin of a dont_touch cell (ODB-0370), so the fix itself would fail.
+     - moderate
+     - A metal change clears the flag on the spares that it uses and on their tie nets, and on no others.
+     - Spare stage, second session: every spare dont_touch, a spare pin refused while flagged and reconnected once the cell's and the tie net's flags are cleared.
+   * - 32
+     - Every timer reports the 118 spare clock pins as unclocked register pins, and the plan did not say how timing treats them or how a real unclocked register would still be found.
+     - moderate
+     - The plan states the report. The stage passes only when the unclocked register pins are exactly the spare flip-flops' clock pins. Sign-off counts the spare flip-flops as added to the clock tree, so they are listed under the frozen table's exceptions.
+     - Spare stage, second session; ``make spares-fault`` (a functional flip-flop unclocked); spare sign-off ``frozen`` and ``slack``.
+   * - 33
+     - Spare flip-flops are scan cells on no chain, which a chain check rejects, and a fix that uses one adds a bit that cannot be scanned.
+     - moderate
+     - The scan tracer leaves off a flip-flop whose every input is tied and whose output is unconnected, and still fails on any other flip-flop off a chain. A fix that uses a spare flip-flop stitches it into the chain of its nearest flip-flop in the same metal change.
+     - ``make spares-checks`` (scan shift simulation of the spare netlist); the tracer's fault targets.
+   * - 34
+     - With the targets judged on all cells, 708 RVT spares lift an RVT share of 28.9% to 30% and hide an SLVT share of up to 35.6%.
+     - moderate
+     - Both shares, with and without spares, must meet the targets.
+     - ``make vt-mix`` on the spare database; Vt-mix reports of both grades.
+   * - 35
+     - Spares that cover part of a multi-site filler or decap leave sites empty, or new fillers break the count of cells added.
+     - moderate
+     - None needed: the design has plain fillers only (no decaps), the stage removes only the fillers under a spare, and filler placement closes the gaps after routing. Sign-off does not count fillers as cells added (18 in release 1.2's ECO).
+     - Spare sign-off ``frozen`` (cells added exactly 708) and ``drc``.
+   * - 36
+     - The bound on rerouted nets (118 plus 300) lay inside the sampling noise of the 10 nets seen in release 1.2, so a normal run could fail it.
+     - minor
+     - The margin is the one-sided 95% upper limit of that sample scaled to 708 cells, 334 nets, so the bound is 452.
+     - Spare sign-off goal ``nets_rerouted``.
+   * - 37
+     - A cluster's two flip-flops cannot hold a status bit and its two-stage synchronizer, the flip-flops have no reset, and their QN is unknown in simulation, against the claim that every output is defined.
+     - minor
+     - The plan says what two flip-flops serve, that such a bit takes two neighbouring clusters and a gate for a reset, and that only gate outputs sit at defined levels.
+     - Four-state check on the spare netlist (``make spares-checks``).
+   * - 38
+     - The numbering did not fix the order in the two-dimensional grid, and a middle column can fall to the I/O column in one grade and to the engine in the other.
+     - minor
+     - Clusters are numbered column by column from the west and from the south within a column. The I/O column is found in each grade's layout, so each grade's spare map is the reference for its names.
+     - Spare maps of both grades in the hand-off views (same names, different places for the I/O and engine clusters).

@@ -332,3 +332,106 @@ The ECO is a stage of the flow (``flow/eco_status.tcl``, ``make eco-status``), t
 New cells start at the centre of the registers that they read, and the detailed placer puts them into free sites with every other cell locked. The fillers under them are removed and every other filler is put back as it was, and filler placement closes the gaps after routing. Each new flip-flop takes the clock leaf of the nearest flip-flop whose leaf leads back to its own clock port through buffers and inverters alone, so never a gated leaf, and goes into the scan chain just ahead of that flip-flop, the synchronizer's two stages in order on the ``ring_clk`` chain, so no chain ends on a synchronizer's first stage. The nets whose pins changed lose their wires and are routed again by incremental global routing and detailed routing. The stage then times func mode at SS and FF with the new extraction and stops on negative slack. It writes its database, DEF, netlist, parasitics and reports (``reports/eco_status``), ``make eco-status-gds`` merges its GDS, ``make views`` writes the hand-off views of the ECO database into ``handoff_eco`` of the grade's build folder (``make recover-views`` those of the recovered database into ``handoff``), and ``make vt-mix`` and ``make eco-vt-mix`` its Vt-mix report.
 
 The ECO database has its own sign-off configuration for each grade (``signoff/rubicon_rot_eco.toml`` and ``signoff/rubicon_rot_fast_eco.toml``) with the grade's limits, which holds placement, clock tree, pins, pin order, outline and the supply layers M8 and M9 with their vias frozen against the recovered database, except for the four new clock sinks. In release 1.2 the ECO database is the delivered one of each grade.
+
+
+Spare cells (release 1.3)
+-------------------------
+
+Before masks are made, the base layers of each grade get spare cells, so that a later fix of the control logic can be made in metal alone. The fixes that this design's control would need are of a few kinds: a framing or count condition in the input unit, a flag or sticky status bit in the controller or ring node, a register bit or its reset value, a select between two sources, and a buffer for a net that must cross the I/O column. Each kind needs one or two state bits and a handful of gates, which sets the mix of one cluster.
+
+Mix of one cluster
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 40
+
+   * - Type
+     - Cell
+     - Count
+     - Inputs tied to
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``, the design's scan master
+     - 2
+     - low (D, SI, SE, CLK)
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``buf``
+     - ``BUFx4f_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - (drives the 9 high inputs)
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - (drives the 15 low inputs)
+
+A cluster has 12 cells and 24 tied inputs. The two flip-flops give a two-stage synchronizer, a two-bit count or a status bit with its next-state gate, the AOI22 and OAI21 a select or a set and clear term, the XOR2 a compare or a parity, and the inverters polarity. The flip-flops have no reset and only a QN output, so a bit with a synchronous reset also takes a gate ahead of its D pin, and a status bit with its own synchronizer takes the flip-flops of two neighbouring clusters, which stand 17.7 to 28 um apart. The buffer is the kit's BUFx4f, chosen to drive a net across the I/O column (about 60 um). All spares are RVT, like the recovered base. A change of flavour would change the implant layers, which are base layers, so a metal-only fix uses the spares as RVT cells.
+
+Every input is tied through a tie cell of its own cluster, the tie-low cell driving at most 15 pins and the tie-high cell at most 9, all within the cluster, so each tie net stays a few micrometres long. No input floats, and every gate's output sits at a defined level. The flip-flops are never clocked and have no reset, so their QN is unknown in simulation, which is harmless since outputs stay unconnected. A spare flip-flop's clock pin is tied low like its other inputs, so the clock trees stay as they were signed off. Every timer then reports the 118 spare clock pins as unclocked register pins, and their D pins are no timing endpoints. A metal change connects a spare flip-flop that it uses to a leaf of its own domain, the leaf of the nearest flip-flop of that domain whose leaf reaches its clock port through buffers and inverters alone, and stitches it into that flip-flop's scan chain with its scan enable and shift input, as the release 1.2 ECO did, so that every used spare is scanned. Spare flip-flops stay off the chains until then, and the scan checks know them by their connections.
+
+Placement
+~~~~~~~~~
+
+Clusters stand on a grid over every standard-cell region, found from the SRAMs' placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Region
+     - Grid
+     - Clusters
+   * - ring entry strip, west of ``IN_A`` (8 um)
+     - one column, 3 rows over the SRAMs' 84 um height
+     - 3
+   * - channel of each buffer (10 um)
+     - one column, 3 rows
+     - 4 x 3 = 12
+   * - I/O column and engine (164.48 um)
+     - 7 columns of 23.5 um, 5 rows of 17.7 um over the full height
+     - 35
+   * - ring exit strip, east of ``INT_2`` (8 um)
+     - one column, 3 rows
+     - 3
+   * - north strip over the SRAMs (4.56 um)
+     - one cluster over the middle of each stretch of SRAMs: a single SRAM at each end of the block and beside the engine, two back to back between the channels
+     - 6
+
+That is 59 clusters and 708 cells, 1.6% of the 43,366 placed cells of release 1.2's grade of 941 ps and 44,177 of the faster grade. A column of the middle strip belongs to the I/O column when the input unit, output unit, controller and ring node have more flip-flops in it than the engine, and to the engine otherwise. Grid points sit at the centre of each cell of the grid. The farthest flip-flop of release 1.2's layout lies 20.5 um (Manhattan) from the nearest grid point, which leaves 4.5 um for a cluster's spread around its point within the bound: every flip-flop of the design lies within 25 um, Manhattan and centre to centre, of every cell of at least one cluster.
+
+Spares are named by region, cluster and type (``spare_<region>_<n>_<type>``, with ``flop0``, ``flop1``, ``inv0`` and ``inv1`` for the pairs), and their tie nets ``spare_<region>_<n>_one`` and ``spare_<region>_<n>_zero``. The regions are ``entry``, ``in_a``, ``in_b``, ``io``, ``engine``, ``int_1``, ``int_2``, ``exit`` and ``north``. Within a region the clusters are numbered from 1, column by column from west to east and from south to north within a column. The I/O column is found in each grade's own layout, so the spare map of each grade is the reference for its names. Spares and tie nets are dont_touch in the database, and every later stage must keep them so. A metal change clears the flag on the spares that it uses and on their tie nets, and on no others, since the database refuses to disconnect a pin of a dont_touch cell or net.
+
+Application to each layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0, 1.1 and 1.2 stay as they are. The spares go in as a stage of the flow (``flow/spares.tcl``, ``make spares``), the same script for both grades, on the grade's ECO database. No function changes, so release 1.2's design descriptions and patched sources serve, and the patched RTL's netlist stays the reference of sign-off. The stage finds the SRAMs, the regions, the flip-flops and the free sites by query, places each cluster's cells at its grid point, and lets the detailed placer put them into free sites with every other cell locked. Fillers under a new cell are removed and every other filler is put back as it was. The tie nets are routed by incremental global routing and detailed routing, which keeps them on the lowest layers since their pins are a few micrometres apart. The stage then times func and shift mode at SS and FF and stops on negative slack, and stops if a flip-flop is farther than the bound from a complete cluster.
+
+Each grade's spare database has its own sign-off configuration (``signoff/rubicon_rot_spares.toml`` and ``signoff/rubicon_rot_fast_spares.toml``) with the grade's limits, which holds placement, clock tree, pins, pin order, outline and the supply layers M8 and M9 with their vias frozen against the ECO database. Its goals are the cells added, exactly 708, no cell moved, and the grade's recovery bound on leakage at TT (1.08 mW, and 1.07 mW in the faster grade). The stage routes 118 new tie nets, and the router also changes the wiring of some nets that it did not take up, where a new cell's pins or a new wire meet existing M1 to M3 wiring. Release 1.2's ECO changed 5 such nets in each grade for 18 new cells (run record "Functional ECO: tile cut short"), 10 for 36 cells in both. The one-sided 95% upper limit of a Poisson count of 10 is 16.96, which scales to 334 nets for 708 cells, so the bound on nets rerouted is the 118 tie nets plus 334 others: 452.
+
+In release 1.3 the spare database is the delivered one of each grade, and the Vt-mix report is made from it. The spares count as cells, and ``make vt-mix`` gives the shares with and without them. Both must meet the targets, since 708 RVT spares could otherwise lift an RVT share of 28.9% to 30%.
