@@ -1,9 +1,9 @@
 BACK_DIR ?= build/back
 BACK_THREADS ?= 8
 FINAL_DIR := $(FLOW_DIR)/final
-VIEW_DIR := $(FLOW_DIR)/handoff_eco
+VIEW_DIR := $(FLOW_DIR)/handoff_spares
 VIEW_CORNERS := SS TT FF
-VIEW_SOURCE := $(FLOW_DIR)/eco_status
+VIEW_SOURCE := $(FLOW_DIR)/spares
 CLOCK_CORNERS := SS TT FF
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_OUT ?= build/signoff/rubicon_rot
@@ -123,15 +123,15 @@ $(VIEW_DIR)/$(TOP)_rcmax.spef $(VIEW_DIR)/$(TOP)_rcmin.spef: $(VIEW_SOURCE).odb
 	@mkdir -p $(@D)
 	cp $(VIEW_SOURCE).spef $@
 
-# the ECO's views carry its own constraints after the mode's
+# the views of the ECO and the spare database carry the ECO's constraints after the mode's
 VIEW_SDC_EXTRA := constraints/eco_status.sdc
 
 $(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_SDC_EXTRA)
 	@mkdir -p $(@D)
 	cat $< $(VIEW_SDC_EXTRA) > $@
 
-# the project's own measurements on a layout, by default the delivered one of release 1.2, the ECO database
-MEASURE_DEF ?= $(FLOW_DIR)/eco_status.def
+# the project's own measurements on a layout, by default the delivered one of release 1.3, the spare database
+MEASURE_DEF ?= $(FLOW_DIR)/spares.def
 CLOCK_DIR ?= $(BACK_DIR)/clock
 
 vt-mix: $(MEASURE_DEF)
@@ -299,7 +299,7 @@ $(FLOW_DIR)/eco_status.gds: $(FLOW_DIR)/eco_status_gds.sha
 	@tail -1 $(FLOW_LOGS)/eco_status_gds.log
 
 # release 1.1's hand-off views, of the recovered database, and their checks; 'make views' and 'make view-checks'
-# are those of the ECO database, which release 1.2 delivers
+# are those of the spare database, which release 1.3 delivers
 RECOVER_VIEW_VARS = VIEW_SOURCE=$(FLOW_DIR)/recover VIEW_DIR=$(FLOW_DIR)/handoff VIEW_SDC_EXTRA=
 
 recover-views: recover recover-gds
@@ -333,3 +333,88 @@ signoff-eco: eco-synth eco-status eco-status-gds
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_OUT); echo $$? > $(BACK_DIR)/eco.status
 	$(MAKE) --no-print-directory vt-mix clock-report MEASURE_DEF=$(FLOW_DIR)/eco_status.def CLOCK_DIR=$(BACK_DIR)/clock_eco
 	@exit $$(cat $(BACK_DIR)/eco.status)
+
+# spare cells of release 1.3 on the ECO database: the scripted stage, its GDS and its sign-off
+SPARES_CONFIG ?= signoff/$(SIGNOFF_NAME)_spares.toml
+SPARES_OUT ?= build/signoff/$(SIGNOFF_NAME)-spares
+
+.PHONY: spares spares-gds signoff-spares
+
+spares: $(FLOW_DIR)/spares.odb
+spares-gds: $(FLOW_DIR)/spares.gds
+
+# placement and tie routing with func timing, then shift timing in a session of its own
+$(FLOW_DIR)/spares.sha: $(FLOW_DIR)/eco_status.odb FORCE
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/eco_status.odb $(FLOW_DIR)/eco_status.spef $(BACK_COMMON) constraints/shift.sdc constraints/eco_status.sdc flow/spares.tcl)
+
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/spares.sha
+	@mkdir -p $(FLOW_LOGS)
+	@for step in place shift; do \
+	  SPARES_STEP=$$step $(BACK_LAYPNR) flow/spares.tcl > $(FLOW_LOGS)/spares_$$step.log 2>&1 || { tail -30 $(FLOW_LOGS)/spares_$$step.log; rm -f $@; exit 1; }; \
+	  grep "^spares:" $(FLOW_LOGS)/spares_$$step.log; \
+	done
+	@cat $(FLOW_DIR)/reports/spares/after.rpt
+
+$(FLOW_DIR)/spares.def $(FLOW_DIR)/spares.v $(FLOW_DIR)/spares.spef: $(FLOW_DIR)/spares.odb
+
+$(FLOW_DIR)/spares_gds.sha: $(FLOW_DIR)/spares.def FORCE
+	$(call stamp,$@,$(PYTHON_KLAYOUT),$(FLOW_DIR)/spares.def scripts/gds_merge.py)
+
+$(FLOW_DIR)/spares.gds: $(FLOW_DIR)/spares_gds.sha
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(FLOW_DIR)/spares.def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	  --lef $(PLATFORM)/lef/fakeram_256x128.lef $(foreach flavor,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --allow-empty 'fakeram_.*' --out $@ > $(FLOW_LOGS)/spares_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/spares_gds.log; exit 1; }
+	@tail -1 $(FLOW_LOGS)/spares_gds.log
+
+signoff-spares: eco-synth spares spares-gds
+	@mkdir -p $(BACK_DIR)
+	signoff run $(SPARES_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SPARES_OUT); echo $$? > $(BACK_DIR)/spares.status
+	$(MAKE) --no-print-directory vt-mix clock-report MEASURE_DEF=$(FLOW_DIR)/spares.def CLOCK_DIR=$(BACK_DIR)/clock_spares
+	@exit $$(cat $(BACK_DIR)/spares.status)
+
+# the stage's check of unclocked register pins once on a bad input: a functional flip-flop without its clock
+.PHONY: spares-fault
+spares-fault: $(FLOW_DIR)/spares.odb
+	@mkdir -p $(FLOW_DIR)/fault
+	@! SPARES_STEP=shift SPARES_FAULT=unclocked $(BACK_LAYPNR) flow/spares.tcl > $(FLOW_DIR)/fault/spares.log 2>&1
+	@grep -m 1 "^Error: .*spares: unclocked register pins other than the spares' clock pins: {u_" $(FLOW_DIR)/fault/spares.log
+	@echo "PASS spares-fault: fails with a functional flip-flop unclocked"
+
+# release 1.2's hand-off views, of the ECO database, and their checks
+ECO_VIEW_VARS = VIEW_SOURCE=$(FLOW_DIR)/eco_status VIEW_DIR=$(FLOW_DIR)/handoff_eco
+
+.PHONY: eco-views eco-view-checks eco-lef-compare spares-views spares-checks spares-equivalence spares-vt-mix
+
+eco-views: eco-status eco-status-gds
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+eco-view-checks:
+	$(MAKE) --no-print-directory -k lef-check liberty-check $(ECO_VIEW_VARS) \
+	  LIBCHECK_DEF=$(FLOW_DIR)/eco_status.def LIBCHECK_SPEF=$(FLOW_DIR)/eco_status.spef LIBCHECK_DIR=$(FLOW_DIR)/libcheck_eco \
+	  VIEW_CHECK_DIR=$(FLOW_DIR)/view_checks_eco
+
+eco-lef-compare:
+	$(MAKE) --no-print-directory lef-compare $(ECO_VIEW_VARS)
+
+# hand-off views of the spare database with the spare map for a later metal change
+spares-views: spares spares-gds views
+	cp $(FLOW_DIR)/reports/spares/spare_map.tsv $(VIEW_DIR)/$(TOP)_spare_map.tsv
+
+# the spare netlist against the patched RTL
+spares-equivalence: eco-synth spares
+	$(MAKE) --no-print-directory eqcheck FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL)" EQ_NEEDS= \
+	  EQ_NETLIST=$(FLOW_DIR)/spares.v EQ_NAME=eqcheck_spares
+
+# the project's own checks on the spare database
+SPARES_CHECKS_DIR := $(FLOW_DIR)/checks_spares
+SPARES_VT_MIX ?= runs/$(if $(GRADE),$(GRADE)_)spares_vt_mix.txt
+
+spares-checks: spares
+	$(MAKE) --no-print-directory -k xprop-final scan-sim-final spare-check CHECKS_DIR=$(SPARES_CHECKS_DIR) \
+	  CHECKS_FINAL_NETLIST=$(FLOW_DIR)/spares.v
+
+spares-vt-mix: $(FLOW_DIR)/spares.odb
+	@{ echo "generated by 'make spares-vt-mix' (scripts/vt_mix.py $(FLOW_DIR)/spares.def); do not edit"; \
+	  $(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/spares.def; } > $(SPARES_VT_MIX)
+	@cat $(SPARES_VT_MIX)
