@@ -73,7 +73,9 @@ class Netlist:
         self.widths = {}
         self.instances = {}
         self.loads = {}
+        self.drivers = {}
         self.aliases = {}
+        self.constants = set()
         self.spelling = {}
 
 
@@ -192,8 +194,11 @@ def read_netlist(path, cells):
             if reader.peek()[1] != ";" or len(target) != len(source):
                 raise TraceError(f"cannot follow the assignment '{' '.join(t[1] for t in statement)}'")
             for left, right in zip(target, source):
-                if right is not None:
+                if right is None:
+                    netlist.constants.add(left)
+                else:
                     netlist.aliases.setdefault(right, []).append(left)
+                    netlist.drivers.setdefault(left, []).append(("assign", right))
         elif head is not None:
             master = reader.take()
             if reader.peek()[1] == "#":
@@ -214,14 +219,46 @@ def read_netlist(path, cells):
             netlist.instances[name] = (master, pins)
             cell = cells.get(master)
             for pin, bits in pins.items():
-                if cell is not None and pin in cell.outputs:
-                    continue
+                connections = netlist.drivers if cell is not None and pin in cell.outputs else netlist.loads
                 for key in bits:
                     if key is not None:
-                        netlist.loads.setdefault(key, []).append((name, pin))
+                        connections.setdefault(key, []).append((name, pin))
     if netlist.module is None:
         raise TraceError(f"no module in {path}")
     return netlist
+
+
+def constant(netlist, cells, net, seen=()):
+    """True when a net is driven by tie cells or literal constants alone."""
+    if net in netlist.constants:
+        return True
+    if net in netlist.ports or net in seen:
+        return False
+    drivers = netlist.drivers.get(net, [])
+    for instance, pin in drivers:
+        if instance == "assign":
+            if not constant(netlist, cells, pin, seen + (net,)):
+                return False
+            continue
+        cell = cells.get(netlist.instances[instance][0])
+        if cell is None or cell.inputs or not cell.outputs:
+            return False
+    return bool(drivers)
+
+
+def spare(netlist, cells, name):
+    """A flop whose inputs are all tied to constants and whose outputs reach nothing, whatever its name."""
+    master, pins = netlist.instances[name]
+    cell = cells[master]
+    for pin in cell.inputs:
+        bits = pins.get(pin)
+        if not bits or not all(bit is None or constant(netlist, cells, bit) for bit in bits):
+            return False
+    for pin in cell.outputs:
+        for bit in pins.get(pin, []):
+            if bit is not None and (netlist.loads.get(bit) or bit in netlist.ports or bit in netlist.aliases):
+                return False
+    return True
 
 
 def output_net(netlist, instance, pin):
@@ -325,7 +362,9 @@ def main():
 
         scan_flops = [name for name, (master, _) in netlist.instances.items()
                       if master in cells and cells[master].scan_output]
-        missed = [name for name in scan_flops if name not in owner]
+        off = [name for name in scan_flops if name not in owner]
+        spares = {name for name in off if spare(netlist, cells, name)}
+        missed = [name for name in off if name not in spares]
         if missed:
             raise TraceError(f"{len(missed)} scan flops are on no chain, the first {missed[0]}")
     except (TraceError, OSError, ValueError) as error:
@@ -345,7 +384,7 @@ def main():
     buffers = sum(chain[2] for chain in chains)
     inverters = sum(chain[3] for chain in chains)
     print(f"scan_chains: {len(chains)} chains, {len(owner)} scan flops, {buffers} buffers and {inverters} inverters "
-          "between them", file=sys.stderr)
+          f"between them, {len(spares)} spare flip-flops off the chains", file=sys.stderr)
     return 0
 
 

@@ -2,29 +2,15 @@
 """Threshold-voltage mix of the standard cells in a placed or routed DEF."""
 
 import argparse
+import os
 import re
 import sys
+
+from spare_check import CheckError, Spares, read_def, read_lefs
 
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-
-
-def read_masters(path):
-    masters = []
-    in_components = False
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "COMPONENTS":
-                in_components = True
-            elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
-                break
-            elif in_components and words[0] == "-" and len(words) > 2:
-                masters.append(words[2])
-    return masters
 
 
 def count(masters):
@@ -37,27 +23,24 @@ def count(masters):
     return counts
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
-    parser.add_argument("--slvt-max", type=float, default=35.0, help="largest SLVT share in percent")
-    parser.add_argument("--rvt-target", type=float, default=30.0, help="RVT share in percent that recovery aims at")
-    parser.add_argument("--rvt-required", action="store_true", help="fail when RVT is under its target")
-    args = parser.parse_args()
-
-    masters = read_masters(args.def_file)
-    counts = count(masters)
+def print_table(counts):
     total = sum(counts.values())
-    if total == 0:
-        print(f"vt mix: no standard cells found in {args.def_file}")
-        return 1
-
     shares = {flavor: 100.0 * number / total for flavor, number in counts.items()}
     print(f"{'flavor':8} {'cells':>8} {'share':>8}")
     for flavor, number in counts.items():
         print(f"{flavor:8} {number:8d} {shares[flavor]:7.1f}%")
     print(f"{'total':8} {total:8d}")
+    return shares
 
+
+def kit_lefs():
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        return []
+    return [f"{home}/platforms/asap7/lef/asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in FLAVORS]
+
+
+def judge(shares, args):
     failed = False
     if shares["SLVT"] > args.slvt_max:
         print(f"FAIL: SLVT is {shares['SLVT']:.1f}% of the cells, over the limit of {args.slvt_max:.0f}%")
@@ -68,8 +51,41 @@ def main():
         failed = failed or args.rvt_required
     else:
         print(f"RVT is {shares['RVT']:.1f}% of the cells, meeting the target of {args.rvt_target:.0f}%")
-    return 1 if failed else 0
+    return failed
 
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--slvt-max", type=float, default=35.0, help="largest SLVT share in percent")
+    parser.add_argument("--rvt-target", type=float, default=30.0, help="RVT share in percent that recovery aims at")
+    parser.add_argument("--rvt-required", action="store_true", help="fail when RVT is under its target")
+    parser.add_argument("--lef", action="append", help="LEF of the cells' pins, by default the kit's of $FLOW_HOME")
+    args = parser.parse_args()
+
+    try:
+        lefs = args.lef or kit_lefs()
+        if not lefs:
+            raise CheckError("no LEF given and no FLOW_HOME set")
+        macros = read_lefs(lefs)
+        layout = read_def(args.def_file)
+    except (CheckError, OSError, ValueError, IndexError) as error:
+        print(f"vt mix: FAIL, {error}")
+        return 1
+    counts = count(master for master, _ in layout.components.values())
+    if sum(counts.values()) == 0:
+        print(f"vt mix: no standard cells found in {args.def_file}")
+        return 1
+
+    failed = judge(print_table(counts), args)
+
+    # the same without the spares, which are RVT until a fix uses them, judged alike
+    spares = Spares(layout, macros).cells
+    print(f"{len(spares)} spare cells, known by their connections")
+    print("without spares")
+    base = count(master for name, (master, _) in layout.components.items() if name not in spares)
+    failed = judge(print_table(base), args) or failed
+    return 1 if failed else 0
 
 if __name__ == "__main__":
     sys.exit(main())
