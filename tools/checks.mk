@@ -27,7 +27,7 @@ define checks_verdict
 endef
 
 .PHONY: checks latency latency-verilator xprop xprop-rtl xprop-netlist xprop-final scan-sim scan-sim-final checks-faults latency-fault xprop-fault \
-  scan-fault scan-final-fault scan-trace-fault
+  scan-fault scan-final-fault scan-trace-fault scan-spare-fault
 
 checks: latency xprop scan-sim
 
@@ -209,3 +209,30 @@ scan-trace-fault: $(CHECKS_CELLS)/done
 	@! ( $(call scan_trace,$(CHECKS_DIR)/fault/trace_skip.v,$(CHECKS_DIR)/fault/trace_skip,scan-trace-fault) ) > /dev/null
 	@grep -m 1 'FAIL .*: chain 7: net .* reaches 2 scan inputs' $(CHECKS_DIR)/fault/trace_skip/trace.log
 	@echo "PASS scan-trace-fault: the tracer stops on a cut chain and on a skipped flop"
+
+# the tracer on two copies of a final netlist with spares: one spare flop's QN drives its cluster's inv0, and one flop
+# deep in chain 7 is skipped with its SI tied like a spare's, so neither may pass as a spare
+scan-spare-fault: $(CHECKS_CELLS)/done
+	@test -f $(CHECKS_FINAL_NETLIST) || { echo "FAIL scan-spare-fault: no netlist $(CHECKS_FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/fault/spare_good $(CHECKS_DIR)/fault/spare_load $(CHECKS_DIR)/fault/spare_tied
+	@$(call scan_trace,$(CHECKS_FINAL_NETLIST),$(CHECKS_DIR)/fault/spare_good,scan-spare-fault)
+	@grep -q ', [1-9][0-9]* spare flip-flops off the chains$$' $(CHECKS_DIR)/fault/spare_good/trace.log \
+	  || { echo "FAIL scan-spare-fault: no spare flip-flop in $(CHECKS_FINAL_NETLIST)"; exit 1; }
+	@cluster=$$(grep -m 1 -o 'spare_[a-z0-9_]*_[0-9]*_flop0\b' $(CHECKS_FINAL_NETLIST)); cluster=$${cluster%_flop0}; \
+	echo "$$cluster" > $(CHECKS_DIR)/fault/spare_cluster.txt; \
+	CLUSTER=$$cluster perl -pe 's/(\b\Q$$ENV{CLUSTER}\E_flop0 \()/$$1.QN(spare_fault_qn),\n    /; \
+	  s/(\b\Q$$ENV{CLUSTER}\E_inv0 \(\.A\()\Q$$ENV{CLUSTER}\E_zero\)/$$1spare_fault_qn)/' \
+	  $(CHECKS_FINAL_NETLIST) > $(CHECKS_DIR)/fault/spare_load.v
+	@test $$(diff $(CHECKS_FINAL_NETLIST) $(CHECKS_DIR)/fault/spare_load.v | grep -c '^>') -eq 3
+	@! ( $(call scan_trace,$(CHECKS_DIR)/fault/spare_load.v,$(CHECKS_DIR)/fault/spare_load,scan-spare-fault) ) > /dev/null
+	@grep -m 1 "FAIL .*: 1 scan flops are on no chain, the first $$(cat $(CHECKS_DIR)/fault/spare_cluster.txt)_flop0$$" \
+	  $(CHECKS_DIR)/fault/spare_load/trace.log
+	@$(call scan_skip,$(CHECKS_DIR)/fault/spare_good,$(CHECKS_DIR)/fault/spare_skip.v); \
+	SKIPPED="$$skipped" TIE="$$(cat $(CHECKS_DIR)/fault/spare_cluster.txt)_zero" \
+	  perl -pe 'if (/^\s*\w+\s+\Q$$ENV{SKIPPED}\E\s+\(/ .. /\);\s*$$/) { s/\.SI\([^)]*\)/.SI($$ENV{TIE})/ }' \
+	  $(CHECKS_DIR)/fault/spare_skip.v > $(CHECKS_DIR)/fault/spare_tied.v; \
+	test $$(diff $(CHECKS_FINAL_NETLIST) $(CHECKS_DIR)/fault/spare_tied.v | grep -c '^>') -eq 2 \
+	  || { echo "FAIL scan-spare-fault: not two lines changed in $(CHECKS_DIR)/fault/spare_tied.v"; exit 1; }
+	@! ( $(call scan_trace,$(CHECKS_DIR)/fault/spare_tied.v,$(CHECKS_DIR)/fault/spare_tied,scan-spare-fault) ) > /dev/null
+	@grep -m 1 'FAIL .*: 1 scan flops are on no chain, the first ' $(CHECKS_DIR)/fault/spare_tied/trace.log
+	@echo "PASS scan-spare-fault: a spare flop that drives a load and a skipped flop tied like a spare both fail"
