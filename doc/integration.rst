@@ -6,7 +6,7 @@ Rubicon-ROT is delivered as a hard block in two speed grades, release 1.0 at 941
 Views
 -----
 
-In release 1.2 the delivered database of each grade is its ECO database (:doc:`specification`, section Tile cut short), made from the recovered one of release 1.1 (section Threshold-voltage recovery). ``make views`` writes its hand-off views into ``build/flow/handoff_eco``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_eco``. ``make recover-views`` still writes release 1.1's views of the recovered databases into ``handoff``, and ``make signoff`` builds all four sets. The figures below are those of the release run of both grades (run record "Release 1.2") unless a section names another.
+In release 1.3 the delivered database of each grade is its spare database (:doc:`specification`, section Spare cells), the ECO database of release 1.2 (section Tile cut short) with 59 clusters of spare cells in free sites. ``make views`` writes its hand-off views into ``build/flow/handoff_spares``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_spares``, each with the spare map ``rubicon_rot_spare_map.tsv`` (``make spares-views``). ``make eco-views`` still writes release 1.2's views of the ECO databases into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all six sets. The figures below are those of the release run of both grades (run record "Release 1.3") unless a section names another.
 
 .. list-table::
    :header-rows: 1
@@ -16,26 +16,29 @@ In release 1.2 the delivered database of each grade is its ECO database (:doc:`s
      - How it is written
      - What was checked on it
    * - ``rubicon_rot.gds``
-     - the ECO DEF merged with the kit's cell layouts by KLayout; the SRAMs stay the kit's abstract macros
-     - sign-off ``drc`` and ``lvs`` of the ECO configuration
+     - the spare DEF merged with the kit's cell layouts by KLayout; the SRAMs stay the kit's abstract macros
+     - sign-off ``drc`` and ``lvs`` of the spare configuration
    * - ``rubicon_rot.def``
-     - written by the ECO stage before extraction
-     - sign-off ``placement``, ``routing``, ``grid``, ``frozen`` against the recovered layout
+     - written by the spare stage before extraction
+     - sign-off ``placement``, ``routing``, ``grid``, ``frozen`` against the ECO layout; ``make spare-check``
    * - ``rubicon_rot.v``
-     - the ECO netlist without taps and fillers
-     - sign-off ``equiv`` (against the patched RTL's netlist), ``rtl``, ``gatesim``; the equivalence checker against the patched RTL (``make eco-equivalence``); the four-state and scan shift checks
+     - the spare netlist without taps and fillers, spares and their tie cells included
+     - sign-off ``equiv`` (against the patched RTL's netlist), ``rtl``, ``gatesim``; the equivalence checker against the patched RTL (``make spares-equivalence``); the four-state and scan shift checks
    * - ``rubicon_rot.lef``
-     - abstract with pins and obstructions, from the ECO database
+     - abstract with pins and obstructions, from the spare database
      - ``make lef-check`` against the DEF and ``make lef-compare`` against release 1.0's abstract
    * - ``rubicon_rot_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models, each in a session of its own corner, so that the fast view does not take the slow clock-to-output, from the ECO database and its parasitics, with an SDC without driving cells and with the inputs of a gate that carry one signal timed one by one
+     - timing models, each in a session of its own corner, so that the fast view does not take the slow clock-to-output, from the spare database and its parasitics, with an SDC without driving cells and with the inputs of a gate that carry one signal timed one by one
      - ``make liberty-check`` against flat timing of the DEF at the same corner (section Timing views)
    * - ``rubicon_rot_rcmax.spef``, ``rubicon_rot_rcmin.spef``
-     - the ECO stage's extraction with the kit's rules
+     - the spare stage's extraction with the kit's rules
      - sign-off ``parasitics`` extracts its own; the kit has one set of rules, so both files hold the same extraction
    * - ``rubicon_rot_func.sdc``, ``rubicon_rot_shift.sdc``
-     - the constraints of each mode, followed by the ECO's bound on its new crossing
+     - the constraints of each mode, followed by release 1.2's bound on its new crossing
      - sign-off ``sdc``, ``constrained``, ``exceptions`` in both modes
+   * - ``rubicon_rot_spare_map.tsv``
+     - the spare stage's map of every spare and tie cell: instance, master, region, cluster, place, orientation and the tie net of each input
+     - ``make spare-check`` holds the DEF to the plan; the map is written from the same database
 
 The SRAM timing and power views of the kit are typical only, so the block carries a 10% derate on the SRAMs at every corner, and every figure that depends on the SRAMs' timing or power, leakage among them, is an estimate.
 
@@ -122,7 +125,7 @@ Test
      - 264
      - no
 
-These are the chains of release 1.2 in both grades. The ECO put ``u_ctrl.cut_flag`` on chain 5 and ``u_in_pack.tile_cut`` on chain 14, which changes the inversion of both, and the two stages of the new synchronizer on chain 15. In release 1.1 chains 5 and 14 held 489 (inverted) and 490 (not inverted) flip-flops, and chain 15 held 262.
+These are the chains of releases 1.2 and 1.3 in both grades, and the 118 spare flip-flops of release 1.3 are on none of them. The ECO put ``u_ctrl.cut_flag`` on chain 5 and ``u_in_pack.tile_cut`` on chain 14, which changes the inversion of both, and the two stages of the new synchronizer on chain 15. In release 1.1 chains 5 and 14 held 489 (inverted) and 490 (not inverted) flip-flops, and chain 15 held 262.
 
 Faster speed grade
 ------------------
@@ -139,9 +142,9 @@ The faster grade drops into release 1.0's place on the chip. ``make lef-compare`
    * - ``clk`` period
      - 941 ps
      - 888 ps
-   * - hand-off views of release 1.2
-     - ``build/flow/handoff_eco``
-     - ``build/fast/handoff_eco``, with timing views of its own
+   * - hand-off views of release 1.3
+     - ``build/flow/handoff_spares``
+     - ``build/fast/handoff_spares``, with timing views of its own
    * - ``clk`` insertion delay at SS, mean over the registers
      - 300.9 ps
      - 297.5 ps
@@ -155,7 +158,7 @@ The faster grade drops into release 1.0's place on the chip. ``make lef-compare`
      - 16, of 489, 490, 491 and 264 flip-flops
      - 16, of the same lengths and inversion
 
-The chains of the faster grade's delivered netlist, as traced by ``make scan-sim-final GRADE=fast`` on its ECO netlist, have the same lengths, clocks and inversion as release 1.0's in the table of section Test, with 639 buffers and 124 inverters between the flip-flops in place of release 1.0's 709 and 12. Each grade's chains are stitched by location on its own placement, so the order of the flip-flops along a chain can differ, and scan patterns are made for each grade from its own netlist.
+The chains of the faster grade's delivered netlist, as traced by the scan shift check of ``make spares-checks GRADE=fast`` on its spare netlist, have the same lengths, clocks and inversion as release 1.0's in the table of section Test, with 639 buffers and 124 inverters between the flip-flops in place of release 1.0's 709 and 12. Each grade's chains are stitched by location on its own placement, so the order of the flip-flops along a chain can differ, and scan patterns are made for each grade from its own netlist.
 
 Release 1.2
 -----------
@@ -182,3 +185,31 @@ Release 1.2 adds ``STATUS`` bit 3, "tile cut short" (:doc:`interface`, section T
      - unchanged: ``make lef-compare`` finds each grade's release 1.2 abstract equal to release 1.0's in outline and in all 145 pins with their 1,511 shapes
    * - supply grid and drop
      - M8, M9 and their vias unchanged (sign-off ``frozen``); static drop as in release 1.1
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to the base layers of both grades, so that a later fix of the control logic can be made in metal alone (:doc:`specification`, section Spare cells). Releases 1.0, 1.1 and 1.2 are unchanged, and ``make signoff`` still rebuilds and signs them off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - function
+     - unchanged. The netlist is proved equal to release 1.2's patched RTL
+   * - netlist
+     - 708 cells more in each grade: 59 clusters of 2 scan flip-flops, NAND2, NOR2, 2 inverters, AOI22, OAI21, XOR2, BUFx4f, a tie-high and a tie-low cell, all RVT, every input tied and every output unconnected, named ``spare_<region>_<n>_<type>``. No cell moved, resized or removed. The spares and their tie nets are dont_touch, and the parent's own flow must keep them so
+   * - spare map
+     - ``rubicon_rot_spare_map.tsv`` in the hand-off views. The I/O column's clusters are found in each grade's layout, so the same name can stand at another place in the other grade
+   * - clocks
+     - no clock net or tree cell changed. The 118 spare flip-flops have their clock pins tied low, so every timer lists those pins as unclocked register pins, and those alone
+   * - scan chains
+     - unchanged in number, length and inversion (section Test). Spare flip-flops stay off the chains until a fix stitches them in
+   * - timing views
+     - written from the spare database and held by the Liberty check to its flat timing within 5 ps. No port's path gains or loses a cell, and the router changed the wiring of about 50 existing nets next to the new cells
+   * - outline, pins, power pins
+     - unchanged: ``make lef-compare`` finds each grade's release 1.3 abstract equal to release 1.0's in outline and in all 145 pins with their 1,511 shapes
+   * - supply grid and drop
+     - M8, M9 and their vias unchanged (sign-off ``frozen``)

@@ -41,6 +41,20 @@ rubicon_rot-recovery,setup_slack_ns,0.011536
 rubicon_rot-recovery,synth_cells,40165
 rubicon_rot-recovery,timed_endpoints,32772
 rubicon_rot-recovery,wire_length_um,234014
+rubicon_rot-spares,bench_tile_cycles,12612
+rubicon_rot-spares,cell_area_um2,6730.81
+rubicon_rot-spares,core_area_um2,31371.5
+rubicon_rot-spares,die_area_um2,31371.5
+rubicon_rot-spares,excepted_endpoints,400
+rubicon_rot-spares,exceptions,28
+rubicon_rot-spares,hold_slack_ns,0.008737
+rubicon_rot-spares,max_delays_ns,15.441
+rubicon_rot-spares,period_ns,0.941
+rubicon_rot-spares,power_mw,78.5544
+rubicon_rot-spares,setup_slack_ns,0.011536
+rubicon_rot-spares,synth_cells,41414
+rubicon_rot-spares,timed_endpoints,32788
+rubicon_rot-spares,wire_length_um,234932
 rubicon_rot_fast,bench_tile_cycles,12612
 rubicon_rot_fast,cell_area_um2,6654.05
 rubicon_rot_fast,core_area_um2,31371.5
@@ -83,3 +97,17 @@ rubicon_rot_fast-recovery,setup_slack_ns,0.011095
 rubicon_rot_fast-recovery,synth_cells,40888
 rubicon_rot_fast-recovery,timed_endpoints,32772
 rubicon_rot_fast-recovery,wire_length_um,233449
+rubicon_rot_fast-spares,bench_tile_cycles,12612
+rubicon_rot_fast-spares,cell_area_um2,6753.27
+rubicon_rot_fast-spares,core_area_um2,31371.5
+rubicon_rot_fast-spares,die_area_um2,31371.5
+rubicon_rot_fast-spares,excepted_endpoints,400
+rubicon_rot_fast-spares,exceptions,28
+rubicon_rot_fast-spares,hold_slack_ns,0.007695
+rubicon_rot_fast-spares,max_delays_ns,15.388
+rubicon_rot_fast-spares,period_ns,0.888
+rubicon_rot_fast-spares,power_mw,83.1705
+rubicon_rot_fast-spares,setup_slack_ns,0.01105
+rubicon_rot_fast-spares,synth_cells,40282
+rubicon_rot_fast-spares,timed_endpoints,32788
+rubicon_rot_fast-spares,wire_length_um,234864
