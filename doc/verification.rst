@@ -271,3 +271,16 @@ Each new check was seen to fail on a broken copy of the patched RTL, run with th
 The ECO database gets the project's own checks as the recovered one does (``make eco-checks``): the line latency and the four-state check on the patched RTL, the four-state check on the patched RTL's synthesized netlist and on the ECO netlist, and the scan shift through the ECO netlist, with the chains traced from it. ``make view-checks`` runs the LEF and Liberty checks on its views (``make recover-view-checks`` on release 1.1's), and ``make eco-equivalence`` proves the ECO netlist equal to the patched RTL with the equivalence checker, as CI does for the placed netlist.
 
 A cut accepted in the two ``clk`` cycles before a ``clk`` reset takes effect sets the flag until the reset clears it, so the bench treats bit 3 as free during a ``clk`` reset. The bench drives ``ring_rst_n`` at the phase that the existing runs use, which can fall on a rising ``ring_clk`` edge; both simulators resolve it the same way, and the race is left as it is.
+
+Release 1.3 spare cells
+-----------------------
+
+The spare database of each grade (:doc:`specification`, section Spare cells) gets the four-state check and the scan shift simulation of its netlist, and three checks of its own. ``make spares-checks`` runs them on ``build/flow/spares.v`` and ``spares.def`` (``GRADE=fast`` on the faster grade's), and ``make signoff`` runs it on both grades.
+
+The scan tracer knows a spare flip-flop by its connections: every input on a net driven only by tie cells or constants, and no output that reaches a load or a port. It leaves such flip-flops off the chains and counts them (``118 spare flip-flops off the chains``), and still fails on any other scan flip-flop that is on no chain. ``make scan-spare-fault`` shows both sides on two copies of the spare netlist, one where a spare flip-flop's QN drives its cluster's inverter and one where a functional flip-flop of chain 7 is cut out and its inputs tied like a spare's. Both fail with ``1 scan flops are on no chain``.
+
+``make spare-check`` (``scripts/spare_check.py``) holds the spare DEF to the plan. It finds the spares by their connections and checks them against their names both ways, then checks each cluster's mix, masters and Vt, that the tie-high cell drives the 9 high inputs and the tie-low cell the 15 low ones, that no output is connected, the totals of 59 clusters and 708 cells, and that every functional flip-flop lies within 25 um (Manhattan, centre to centre) of every cell of at least one complete cluster. It prints the count per region and type and the farthest flip-flop. ``make spare-check-fault`` runs it on a copy of the DEF without one cluster (``58 clusters, 59 expected`` and ``696 spare cells, 708 expected``) and on a copy with one NAND2 input left open (``spare_engine_10_nand2 is named as a spare, but its input B is on no net``), and passes only when both fail for those reasons.
+
+The stage's second session stops when a spare is not dont_touch, and when the unclocked register pins differ from the spare flip-flops' clock pins; ``make spares-fault`` disconnects the clock of one functional flip-flop in that session and sees it stop. ``make vt-mix`` on the spare DEF gives the shares of all cells and of the cells without spares, and fails when either misses a limit.
+
+On the spare databases of both grades the four-state check and the scan shift simulation passed, with 16 chains of the lengths and inversion of release 1.2 and 118 spare flip-flops off them, and the spare check found the farthest flip-flop 21.63 um (release 1.0's grade) and 21.65 um (faster grade) from its cluster (run record "Spare cells").
