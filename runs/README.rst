@@ -169,3 +169,21 @@ Each run that decided something about the layout has a record in this folder. Th
      - see record
      - 18,030 and 18,053
      - release 1.2, both grades with their ECO from a clean checkout; releases 1.0 and 1.1 rebuilt
+   * - :doc:`spares`, release 1.0
+     - sign-off
+     - +11.5
+     - 0
+     - +8.7 (FF)
+     - no congestion marker
+     - 0
+     - 18,127
+     - 708 spare cells in 59 clusters, none moved, 172 nets rerouted; delivered in release 1.3
+   * - :doc:`spares`, faster grade
+     - sign-off
+     - +11.1
+     - 0
+     - +7.7 (FF)
+     - no congestion marker
+     - 0
+     - 18,149
+     - 708 spare cells, none moved, 167 nets rerouted; delivered in release 1.3
