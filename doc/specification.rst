@@ -430,7 +430,7 @@ Spares are named by region, cluster and type (``spare_<region>_<n>_<type>``, wit
 Application to each layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 1.0, 1.1 and 1.2 stay as they are. The spares go in as a stage of the flow (``flow/spares.tcl``, ``make spares``), the same script for both grades, on the grade's ECO database. No function changes, so release 1.2's design descriptions and patched sources serve, and the patched RTL's netlist stays the reference of sign-off. The stage finds the SRAMs, the regions, the flip-flops and the free sites by query, places each cluster's cells at its grid point, and lets the detailed placer put them into free sites with every other cell locked. Fillers under a new cell are removed and every other filler is put back as it was. The tie nets are routed by incremental global routing and detailed routing, which keeps them on the lowest layers since their pins are a few micrometres apart. The stage then times func and shift mode at SS and FF and stops on negative slack, and stops if a flip-flop is farther than the bound from a complete cluster.
+Releases 1.0, 1.1 and 1.2 stay as they are. The spares go in as a stage of the flow (``flow/spares.tcl``, ``make spares``), the same script for both grades, on the grade's ECO database. No function changes, so release 1.2's design descriptions and patched sources serve, and the patched RTL's netlist stays the reference of sign-off. The stage finds the SRAMs, the regions, the flip-flops and the free sites by query, places each cluster's cells at its grid point, and lets the detailed placer put them into free sites with every other cell locked. Fillers under a new cell are removed and every other filler is put back as it was. The tie nets are routed by incremental global routing and detailed routing within the flow's signal layers, and their pins lie a few micrometres apart. The stage then times func and shift mode at SS and FF and stops on negative slack, and stops if a flip-flop is farther than the bound from a complete cluster.
 
 Each grade's spare database has its own sign-off configuration (``signoff/rubicon_rot_spares.toml`` and ``signoff/rubicon_rot_fast_spares.toml``) with the grade's limits, which holds placement, clock tree, pins, pin order, outline and the supply layers M8 and M9 with their vias frozen against the ECO database. Its goals are the cells added, exactly 708, no cell moved, and the grade's recovery bound on leakage at TT (1.08 mW, and 1.07 mW in the faster grade). The stage routes 118 new tie nets, and the router also changes the wiring of some nets that it did not take up, where a new cell's pins or a new wire meet existing M1 to M3 wiring. Release 1.2's ECO changed 5 such nets in each grade for 18 new cells (run record "Functional ECO: tile cut short"), 10 for 36 cells in both. The one-sided 95% upper limit of a Poisson count of 10 is 16.96, which scales to 334 nets for 708 cells, so the bound on nets rerouted is the 118 tie nets plus 334 others: 452.
 

@@ -64,7 +64,7 @@ Placement and routing
      - 172: 118 and 54
      - 167: 118 and 49
 
-The incremental global routing stored no congestion marker in either grade. Every router violation was on M2, where the new cells' pins and the tie wires met existing wiring, and the router cleared them by moving that wiring. ``make spares-net-changes`` lists every existing net whose wiring changed, with the nearest new cell and new wire and the reason that those figures give (``runs/spares_nets.txt``, ``runs/fast_spares_nets.txt``, generated). In release 1.0's grade 49 of the 54 run over a spare cell and 5 lost a stretch of their old path to a tie wire. In the faster grade 37 of the 49 run over a spare cell, 10 lost a stretch to a tie wire, and two do not touch a new cell or wire: ``net217`` moved a via stack by 0.036 um, 0.137 um from ``spare_int_1_2_flop1``, and ``_39405_`` lost an M2 patch where that via now lands. The faster grade's list also holds three clock leaf nets (``clknet_leaf_172__08641_``, ``clknet_leaf_2__08643_``, ``clknet_leaf_60__08641_``), whose wires moved on M2 and M3 with their pins and buffers unchanged. Which violation moved each net is inferred from the geometry, since the router reports only counts per layer.
+The incremental global routing stored no congestion marker in either grade. The tie nets run on M1 to M3, and 60 of the 118 in release 1.0's grade (58 in the faster grade) also take short M4 jogs where the router stepped over existing M2 and M3 wiring. The stage gives the router the flow's signal layers (M2 to M7) and no layer bound of their own, so the request to keep tie nets on the lowest layers is met only in that sense. Every router violation was on M2, where the new cells' pins and the tie wires met existing wiring, and the router cleared them by moving that wiring. ``make spares-net-changes`` lists every existing net whose wiring changed, with the nearest new cell and new wire and the reason that those figures give (``runs/spares_nets.txt``, ``runs/fast_spares_nets.txt``, generated). In release 1.0's grade 49 of the 54 run over a spare cell and 5 lost a stretch of their old path to a tie wire. In the faster grade 37 of the 49 run over a spare cell, 10 lost a stretch to a tie wire, and two do not touch a new cell or wire: ``net217`` moved a via stack by 0.036 um, 0.137 um from ``spare_int_1_2_flop1``, and ``_39405_`` lost an M2 patch where that via now lands. The faster grade's list also holds three clock leaf nets (``clknet_leaf_172__08641_``, ``clknet_leaf_2__08643_``, ``clknet_leaf_60__08641_``), whose wires moved on M2 and M3 with their pins and buffers unchanged. Which violation moved each net is inferred from the geometry, since the router reports only counts per layer.
 
 Release 1.2's gap
 -----------------
