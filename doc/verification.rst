@@ -281,6 +281,6 @@ The scan tracer knows a spare flip-flop by its connections: every input on a net
 
 ``make spare-check`` (``scripts/spare_check.py``) holds the spare DEF to the plan. It finds the spares by their connections and checks them against their names both ways, then checks each cluster's mix, masters and Vt, that the tie-high cell drives the 9 high inputs and the tie-low cell the 15 low ones, that no output is connected, the totals of 59 clusters and 708 cells, and that every functional flip-flop lies within 25 um (Manhattan, centre to centre) of every cell of at least one complete cluster. It prints the count per region and type and the farthest flip-flop. ``make spare-check-fault`` runs it on a copy of the DEF without one cluster (``58 clusters, 59 expected`` and ``696 spare cells, 708 expected``) and on a copy with one NAND2 input left open (``spare_engine_10_nand2 is named as a spare, but its input B is on no net``), and passes only when both fail for those reasons.
 
-The stage's second session stops when a spare is not dont_touch, and when the unclocked register pins differ from the spare flip-flops' clock pins; ``make spares-fault`` disconnects the clock of one functional flip-flop in that session and sees it stop. ``make vt-mix`` on the spare DEF gives the shares of all cells and of the cells without spares, and fails when either misses a limit.
+The stage's second session stops when a spare is not dont_touch, and when the unclocked register pins differ from the spare flip-flops' clock pins; ``make spares-fault`` disconnects the clock of one functional flip-flop in that session and sees it stop. ``make vt-mix`` on the spare DEF gives the shares of all cells and of the cells without spares and judges both alike: it fails when either SLVT share is over 35%, and notes an RVT share under 30%.
 
 On the spare databases of both grades the four-state check and the scan shift simulation passed, with 16 chains of the lengths and inversion of release 1.2 and 118 spare flip-flops off them, and the spare check found the farthest flip-flop 21.63 um (release 1.0's grade) and 21.65 um (faster grade) from its cluster (run record "Spare cells").
