@@ -187,3 +187,12 @@ Each run that decided something about the layout has a record in this folder. Th
      - 0
      - 18,149
      - 708 spare cells, none moved, 167 nets rerouted; delivered in release 1.3
+   * - :doc:`release_1_3`
+     - release sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 18,127 and 18,149
+     - release 1.3, both grades with their ECO and spares from a clean checkout; releases 1.0, 1.1 and 1.2 rebuilt
