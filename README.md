@@ -46,7 +46,7 @@ Known weaknesses, none of which fails a check:
 - The drc deck of the sign-off command samples windows of the die, not all of it.
 - Inside the recovery, hold at SS and setup at TT and FF are not timed, inside the ECO stage neither is shift mode, and the spare stage does not time TT; only sign-off checks them.
 - The flow's own timer takes gate inputs that carry one signal as switching together, so its hold repair reads such paths up to 21 ps harsher than sign-off; only the views are written with that off.
-- The Liberty check compares each arc at one point of its tables only, and the port arcs of releases 1.1 and 1.2 were not compared one by one.
+- The Liberty check compares each arc at one point of its tables only, and the port arcs of releases 1.1, 1.2 and 1.3 were not compared with each other one by one; each release's views are held to flat timing of their own database.
 - The reason given for each existing net that the spare stage's router moved rests on its distance to the new cells and wires, since the router reports only counts of violations; two nets of the faster grade lie 0.14 and 0.17 um from the nearest spare, and three of its clock leaf nets moved their wires with pins and buffers unchanged ([runs/spares.rst](runs/spares.rst)). Release 1.2's gap of five nets in each grade was traced the same way.
 - The tie nets run on M1 to M3, but about half of them also take short M4 jogs, since the stage gives them no layer bound of their own.
 - No metal change has been made with the spares; only one pin was disconnected and reconnected in the stage's second session. A spare flip-flop used by a fix is unscanned until the same change stitches it into a chain.
