@@ -104,7 +104,7 @@ Every output is driven from a flip-flop. ``s_axis_tready`` and ``m_axis_tvalid``
 Pixel input
 -----------
 
-A tile is 64 x 64 pixels sent column by column: beat ``i`` of a tile carries the pixel of row ``i mod 64`` and column ``i / 64``. The first beat of a tile has ``s_axis_tuser`` high. ``s_axis_tlast`` is expected on the last beat of each column, but the block does not read it, so a misplaced or missing TLAST changes nothing.
+A tile is 64 x 64 pixels sent column by column: beat ``i`` of a tile carries the pixel of row ``i mod 64`` and column ``i / 64``. The first beat of a tile has ``s_axis_tuser`` high. ``s_axis_tlast`` is expected on the last beat of each column and on no other beat. Framing does not use it. Releases 1.0 to 1.3 do not read it, and from release 1.4 a TLAST out of place sets ``STATUS`` bit 4 (section TLAST out of place) while the tile is processed as usual.
 
 ``s_axis_tready`` is registered. It is high while an input buffer is free to receive a tile, whether the unit is filling it or discarding beats while it waits for TUSER, and low otherwise. A transfer takes place in a cycle in which both ``s_axis_tvalid`` and ``s_axis_tready`` are high.
 
@@ -225,7 +225,7 @@ All writes go to the shadow set, and reads of ``COEF1`` to ``MARGIN`` return the
      - ``STATUS``
      - R
      - see below
-     - Bit 0: commit pending. Bit 1: ``clk`` domain reset since the ``clk`` domain last took a commit. Bit 2: the last commit was refused. Bit 3: a tile was cut short since the ``clk`` domain last took a commit or was reset (release 1.2; releases 1.0 and 1.1 read 0). Other bits read 0
+     - Bit 0: commit pending. Bit 1: ``clk`` domain reset since the ``clk`` domain last took a commit. Bit 2: the last commit was refused. Bit 3: a tile was cut short since the ``clk`` domain last took a commit or was reset (release 1.2; releases 1.0 and 1.1 read 0). Bit 4: a beat of a tile had TLAST out of place since the ``clk`` domain last took a commit or was reset (release 1.4; releases 1.0 to 1.3 read 0). Other bits read 0
 
 Reads of other addresses return 0 and writes to them are ignored; the word is still marked done.
 
@@ -283,6 +283,75 @@ These figures hold at both speed grades because two ``clk`` periods (1.88 ns at 
 
 The synchronizer keeps sampling during a ``ring_clk`` reset, so it has refilled by the time the reset ends (the minimum reset length of 8 ``ring_clk`` cycles exceeds its two stages), and the first read after a ``ring_clk`` reset alone returns the flag as it stands. After both resets ``STATUS`` reads 0x0002.
 
+TLAST out of place
+~~~~~~~~~~~~~~~~~~
+
+In release 1.4 a second flag in the ``clk`` domain records that ``s_axis_tlast`` was out of place on a beat of a tile, and ``STATUS`` bit 4 reads it. Releases 1.0 to 1.3 read bit 4 as 0.
+
+The input unit checks every beat of the tile that it fills, from the TUSER beat (beat 0) to beat 4,095. TLAST is in place when it is high on beat ``i`` with ``i mod 64`` equal to 63 and low on all other beats. A TUSER beat that cuts a tile short is beat 0 of its new tile, so it needs TLAST low even where it takes the place of beat 63 of the tile that it cuts. Beats that the unit discards while it waits for a TUSER are not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event in the ``clk`` domain
+     - Flag
+   * - The input unit accepts a beat of the tile that it fills with TLAST out of place
+     - Set
+   * - The input unit accepts a beat of the tile that it fills with TLAST in place
+     - Unchanged
+   * - A beat that the unit discards while it waits for a TUSER, with TLAST high or low
+     - Unchanged
+   * - The ``clk`` domain takes a commit
+     - Cleared, as ``STATUS`` bits 1 and 3 are
+   * - A TUSER beat with TLAST high that takes a commit
+     - Set, so that no misplaced TLAST is lost
+   * - ``clk`` reset
+     - Cleared
+   * - ``ring_clk`` reset alone
+     - Unchanged
+
+The flag has the timing of bit 3. The input unit registers the result of the check, and the flag changes at the second ``clk`` rising edge after the edge that accepts the beat, both when the beat sets it and when a commit taken at that beat clears it. After a ``clk`` reset it is clear from the second ``clk`` edge after the first one that samples ``rst_n`` low. It reaches the ring through a two-flip-flop synchronizer of its own on ``ring_clk`` without reset, and the path from the flag to the first stage is bound to 500 ps as bit 3's is. The lag is counted in rising edges of ``ring_clk`` after the ``clk`` edge of the event (the accepting edge, or the first edge that samples ``rst_n`` low), up to the edge that registers the read's reply on ``ring_out_data``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reply registered at ``ring_clk`` edge
+     - Bit 4
+   * - 1 or 2
+     - the value before the event
+   * - 3
+     - either value, depending on the phase of ``ring_clk`` against the event
+   * - 4 and later
+     - the value after the event
+
+The new value reaches the first stage within two ``clk`` periods, the crossing's bound and the ``clk`` tree's insertion delay (under 0.35 ns at SS) after the event:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``clk`` period
+     - Two periods
+     - Crossing bound
+     - Insertion delay
+     - Sum
+   * - 941 ps
+     - 1.882 ns
+     - 0.500 ns
+     - 0.350 ns
+     - 2.732 ns
+   * - 888 ps
+     - 1.776 ns
+     - 0.500 ns
+     - 0.350 ns
+     - 2.626 ns
+
+Both sums are less than the ``ring_clk`` period of 4 ns. The second ``ring_clk`` edge after the event comes more than 4 ns after it, so the first stage samples the new value there at the latest, the second stage at edge 3 and the reply register at edge 4. The first stage can already sample it at edge 1 when the first edge comes late enough, and the reply at edge 3 then carries it. The reply at edge 2 comes from what the first stage held before the event, so it carries the old value. A metastable first stage resolves within the ``ring_clk`` period before the second stage samples it. A TLAST out of place accepted in the two ``clk`` cycles before the ``clk`` reset takes effect sets the flag until the reset clears it, so a read during a ``clk`` reset can return bit 4 either way.
+
+The synchronizer keeps sampling during a ``ring_clk`` reset, so the first read after a ``ring_clk`` reset alone returns the flag as it stands. After both resets ``STATUS`` reads 0x0002.
+
 Parameters of a tile
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -302,10 +371,10 @@ Each reset is synchronized into its own domain by two flip-flops and then acts s
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles, with ``clk`` running
-     - Input unit, controller, engine valid bits and output unit return to idle; tiles in the block are lost. The active set returns to its reset values, ``STATUS`` bit 1 is set and, in release 1.2, bit 3 is cleared. The acknowledge drops. The ring keeps forwarding and keeps its shadow set, commit set and request, so a pending commit is taken at the first tile after the reset.
+     - Input unit, controller, engine valid bits and output unit return to idle; tiles in the block are lost. The active set returns to its reset values, ``STATUS`` bit 1 is set, and bit 3 (from release 1.2) and bit 4 (from release 1.4) are cleared. The acknowledge drops. The ring keeps forwarding and keeps its shadow set, commit set and request, so a pending commit is taken at the first tile after the reset.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles, with ``ring_clk`` and ``clk`` running
-     - The ring node empties, ``ring_out_valid`` goes low, the shadow set returns to its reset values and the request and ``STATUS`` bit 2 drop. ``STATUS`` bit 3 keeps the ``clk`` domain's flag. The commit set keeps its value, so a copy that the ``clk`` side is making at that moment takes consistent data. Commits stay refused until the synchronized acknowledge is low. The ``clk`` domain carries on with its active set.
+     - The ring node empties, ``ring_out_valid`` goes low, the shadow set returns to its reset values and the request and ``STATUS`` bit 2 drop. ``STATUS`` bits 3 and 4 keep the ``clk`` domain's flags. The commit set keeps its value, so a copy that the ``clk`` side is making at that moment takes consistent data. Commits stay refused until the synchronized acknowledge is low. The ``clk`` domain carries on with its active set.
    * - both
      - the longer of the two
      - The whole block returns to its reset state. ``STATUS`` reads 0x0002 afterwards.
@@ -335,10 +404,12 @@ Outcomes where requests meet
      - The commit is taken, ``STATUS`` bit 1 clears and bit 3 is set
    * - Cut while a commit request is crossing (release 1.2)
      - Bit 3 is set. The commit is taken at that beat only if its synchronized request is already high, and bit 3 stays set either way. A commit taken at a later TUSER beat that cuts no tile clears it
+   * - TUSER beat with TLAST high that takes a commit (release 1.4)
+     - The commit is taken, ``STATUS`` bit 1 clears and bit 4 is set
    * - ``STATUS`` read in the first ``ring_clk`` cycle after a ``ring_clk`` reset alone (release 1.2)
-     - Bit 3 returns the flag as it stands
+     - Bit 3, and from release 1.4 bit 4, return the flags as they stand
    * - ``STATUS`` read in the first ``ring_clk`` cycle after a ``clk`` reset alone (release 1.2)
-     - Bit 1 reads 1 and bit 3 reads 0. The flag clears two ``clk`` periods after the first edge that samples ``rst_n`` low, and the minimum reset of 16 cycles leaves at least 13 more periods (11.5 ns at 888 ps) before it ends, more than one ``ring_clk`` period plus the crossing
+     - Bit 1 reads 1, and bits 3 and 4 read 0. The flags clear two ``clk`` periods after the first edge that samples ``rst_n`` low, and the minimum reset of 16 cycles leaves at least 13 more periods (11.5 ns at 888 ps) before it ends, more than one ``ring_clk`` period plus the crossing
    * - ``STATUS`` read in the first ``ring_clk`` cycle after both resets
      - 0x0002
 

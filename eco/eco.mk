@@ -31,3 +31,51 @@ $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
 eco-bench: eco-src
 	$(MAKE) --no-print-directory sim BENCH_BUILD=build/eco/bench BENCH_TB=$(ECO_SRC)/tb/rubicon_rot_tb.sv \
 	  BENCH_RTL="$(ECO_RTL)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# release 1.4: STATUS bit 4, TLAST out of place, patched on top of release 1.2's change
+METAL_PATCH := eco/status_tlast.patch
+METAL_SRC := build/metal/src
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_metal.json"))["files"]))')
+# the bit 3 and bit 4 tests share two runs, each with both resets between its tests, since sign-off takes at most
+# 12 runs
+METAL_NEW_RUNS = status_tlast status_tlast_resets
+METAL_BENCH_RUNS = $(BENCH_RUNS) $(METAL_NEW_RUNS)
+BENCH_ARGS_status_tlast = +test=status_tlast
+BENCH_ARGS_status_tlast_resets = +test=status_tlast_resets
+
+.PHONY: metal-src metal-bench metal-bench-old
+
+metal-src: $(METAL_SRC)/applied
+
+$(METAL_SRC)/patch.sha: FORCE
+	@mkdir -p $(@D)
+	@{ patch --version | head -1; sha256sum $(ECO_PATCH) $(METAL_PATCH) $(sort $(wildcard rtl/*.sv rtl/*.svh)) tb/rubicon_rot_tb.sv; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(METAL_SRC)/applied: $(METAL_SRC)/patch.sha
+	rm -rf $(METAL_SRC)/next && mkdir -p $(METAL_SRC)/next
+	cp -r rtl tb $(METAL_SRC)/next/
+	patch -s -p1 --batch -d $(METAL_SRC)/next < $(ECO_PATCH)
+	patch -s -p1 --batch -d $(METAL_SRC)/next < $(METAL_PATCH)
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
+	mv $(METAL_SRC)/next/rtl $(METAL_SRC)/next/tb $(METAL_SRC)/
+	rmdir $(METAL_SRC)/next
+	touch $@
+
+# the patched bench in the simulator, with the runs of both changes
+metal-bench: metal-src
+	$(MAKE) --no-print-directory sim BENCH_BUILD=build/metal/bench BENCH_TB=$(METAL_SRC)/tb/rubicon_rot_tb.sv \
+	  BENCH_RTL="$(METAL_RTL)" BENCH_RUNS="$(METAL_BENCH_RUNS)"
+
+# the new runs on release 1.3's RTL, where bit 4 reads 0, must each fail on a STATUS reply
+metal-bench-old: metal-src eco-src
+	@rm -rf build/metal/bench_old
+	@if $(MAKE) --no-print-directory sim BENCH_BUILD=build/metal/bench_old SIM_BUILD=build/metal/bench_old/sim \
+	  BENCH_TB=$(METAL_SRC)/tb/rubicon_rot_tb.sv BENCH_RTL="$(ECO_RTL)" BENCH_RUNS="$(METAL_NEW_RUNS)" > build/metal/bench_old.log 2>&1; then \
+	  echo "FAIL metal-bench-old: the new runs pass on release 1.3's RTL"; exit 1; \
+	fi
+	@for run in $(METAL_NEW_RUNS); do \
+	  grep -q '^FAIL .*STATUS' build/metal/bench_old/sim/$$run.result || { echo "FAIL metal-bench-old: $$run did not fail on STATUS"; exit 1; }; \
+	  cat build/metal/bench_old/sim/$$run.result; \
+	done
+	@echo "PASS metal-bench-old: every new run fails on release 1.3's RTL"
