@@ -34,10 +34,10 @@ include scripts/view_checks.mk
 include eco/eco.mk
 include scripts/spares.mk
 
-.PHONY: test test-fast model-test model-accuracy vectors signoff-ci signoff-ci-eco early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image
+.PHONY: test test-fast model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image
 
 # checks of every landing
-test: model-test signoff-ci signoff-ci-eco place_detail check_floorplan check_floorplan_test early checks equivalence test-fast
+test: model-test signoff-ci signoff-ci-eco signoff-ci-metal metal-bench-old place_detail check_floorplan check_floorplan_test early checks equivalence test-fast
 
 # the faster grade's flow through placement, its floorplan check, early sign-off and the placed netlist's equivalence
 test-fast:
@@ -61,26 +61,34 @@ signoff-ci:
 signoff-ci-eco: eco-src
 	signoff run signoff/rubicon_rot_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-eco
 
+# and on the RTL and bench with both patches, release 1.4's
+signoff-ci-metal: metal-src
+	signoff run signoff/rubicon_rot_metal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-metal
+
 # constraints and taps on the placed layout
 early: place_detail
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place_detail.def --out build/signoff/$(SIGNOFF_NAME)-early
 
 # every level of both speed grades from a clean checkout: for each, the frozen layout to GDS, its threshold-voltage
 # recovery, the functional ECO of release 1.2 on the recovered database, the spare cells of release 1.3 on the ECO
-# database, the hand-off views of the recovered, the ECO and the spare database, the whole sign-off of all four layouts,
-# and the project's own checks on the recovered, the ECO and the spare database, which release 1.3 delivers; then each
-# abstract of the faster grade, of the ECOs and of the spare databases against release 1.0's
+# database, the metal-only ECO of release 1.4 on the spare database, the hand-off views of each of these, the whole
+# sign-off of all five layouts, and the project's own checks on the recovered, the ECO, the spare and the metal
+# database, which release 1.4 delivers; then each abstract of the faster grade and of every later database against
+# release 1.0's
 # the two grades run side by side, each with its own build folder and sign-off runs of 8 jobs
 signoff:
 	@mkdir -p build
 	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory metal-src
 	$(MAKE) --no-print-directory -j 2 -k signoff-release-1.0 signoff-fast; echo $$? > build/signoff.status
 	$(MAKE) --no-print-directory -k recover-lef-compare GRADE=fast; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k eco-lef-compare GRADE=; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k eco-lef-compare GRADE=fast; echo $$? >> build/signoff.status
+	$(MAKE) --no-print-directory -k spares-lef-compare GRADE=; echo $$? >> build/signoff.status
+	$(MAKE) --no-print-directory -k spares-lef-compare GRADE=fast; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k lef-compare GRADE=; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k lef-compare GRADE=fast; echo $$? >> build/signoff.status
-	@cat build/signoff.status | tr '\n' ' '; echo '(both grades; pins of the faster grade, of both ECOs and of both spare databases against release 1.0)'
+	@cat build/signoff.status | tr '\n' ' '; echo '(both grades; pins of the faster grade, of both ECOs, of both spare and of both metal databases against release 1.0)'
 	@! grep -q -v '^0$$' build/signoff.status
 
 signoff-release-1.0:
@@ -89,32 +97,46 @@ signoff-release-1.0:
 signoff-fast:
 	$(MAKE) --no-print-directory signoff-grade GRADE=fast
 
-signoff-grade: final gds recover recover-gds recover-views eco-synth eco-status eco-status-gds eco-views spares spares-gds spares-views
+signoff-grade: final gds recover recover-gds recover-views eco-synth eco-status eco-status-gds eco-views spares spares-gds spares-views \
+  metal-synth metal-eco metal-eco-gds metal-views
 	@mkdir -p $(BACK_DIR)
 	$(MAKE) --no-print-directory signoff-full; echo $$? > $(BACK_DIR)/grade.status
 	$(MAKE) --no-print-directory signoff-recovery; echo $$? >> $(BACK_DIR)/grade.status
 	$(MAKE) --no-print-directory signoff-eco; echo $$? >> $(BACK_DIR)/grade.status
 	$(MAKE) --no-print-directory signoff-spares; echo $$? >> $(BACK_DIR)/grade.status
+	$(MAKE) --no-print-directory signoff-metal; echo $$? >> $(BACK_DIR)/grade.status
 	$(MAKE) --no-print-directory -k checks xprop-final scan-sim-final recover-view-checks CHECKS_FINAL_NETLIST=$(FLOW_DIR)/recover.v; echo $$? >> $(BACK_DIR)/grade.status
 	$(MAKE) --no-print-directory -k eco-checks eco-view-checks eco-equivalence; echo $$? >> $(BACK_DIR)/grade.status
-	$(MAKE) --no-print-directory -k spares-checks spares-fault view-checks spares-equivalence; echo $$? >> $(BACK_DIR)/grade.status
-	@cat $(BACK_DIR)/grade.status | tr '\n' ' '; echo '(frozen, recovery, ECO and spare sign-off, own checks of the recovery, of the ECO and of the spare database) of $(SIGNOFF_NAME)'
+	$(MAKE) --no-print-directory -k spares-checks spares-fault spares-view-checks spares-equivalence; echo $$? >> $(BACK_DIR)/grade.status
+	$(MAKE) --no-print-directory -k metal-checks metal-view-checks metal-equivalence; echo $$? >> $(BACK_DIR)/grade.status
+	@cat $(BACK_DIR)/grade.status | tr '\n' ' '; echo '(frozen, recovery, ECO, spare and metal sign-off, own checks of the recovery, of the ECO, of the spare and of the metal database) of $(SIGNOFF_NAME)'
 	@! grep -q -v '^0$$' $(BACK_DIR)/grade.status
 
 # picture of the delivered layout of the grade for the README, drawn wide and reduced to 900 pixels and 16 colours
 LAYOUT_IMAGE := doc/images/layout$(if $(GRADE),_$(GRADE)).png
 SPARES_IMAGE := doc/images/spares$(if $(GRADE),_$(GRADE)).png
+METAL_IMAGE := doc/images/metal$(if $(GRADE),_$(GRADE)).png
 
-layout_image: $(FLOW_DIR)/spares.def
+layout_image: $(FLOW_DIR)/metal_eco.def
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(FLOW_DIR)/spares.png openroad -no_splash -exit flow/image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
-	convert $(FLOW_DIR)/spares.png -resize 900x -colors 16 PNG8:$(LAYOUT_IMAGE)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(FLOW_DIR)/metal_eco.png openroad -no_splash -exit flow/image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
+	convert $(FLOW_DIR)/metal_eco.png -resize 900x -colors 16 PNG8:$(LAYOUT_IMAGE)
 
-# the same layout with a ring around each spare cluster's grid point, from the stage's cluster report
-spares_image: layout_image
+# release 1.3's spare database with a ring around each spare cluster's grid point, from the stage's cluster report
+spares_image: $(FLOW_DIR)/spares.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(FLOW_DIR)/spares.png openroad -no_splash -exit flow/image.tcl > $(FLOW_LOGS)/spares_image.log 2>&1
 	convert $(FLOW_DIR)/spares.png -resize 900x -fill none -stroke yellow -strokewidth 2 \
 	  -draw "$$(awk '/^spare_/ { x = $$3 / 354.24 * 900; y = (88.56 - $$4) / 88.56 * 225; printf "circle %.1f,%.1f %.1f,%.1f ", x, y, x + 5, y }' $(FLOW_DIR)/reports/spares/clusters.rpt)" \
 	  -colors 16 PNG8:$(SPARES_IMAGE)
+
+# the metal database with the wiring of every net that the change routed in white and a ring around each spare used
+metal_image: layout_image
+	$(PYTHON) scripts/metal_overlay.py --def $(FLOW_DIR)/metal_eco.def --nets $(FLOW_DIR)/metal_edit_nets.txt \
+	  --used $(FLOW_DIR)/reports/metal_eco/used.tsv --spare-map $(FLOW_DIR)/reports/spares/spare_map.tsv --width 1400 \
+	  > $(FLOW_DIR)/metal_overlay.txt
+	convert $(FLOW_DIR)/metal_eco.png -resize 1400x -stroke white -strokewidth 3 -draw "$$(sed -n 1p $(FLOW_DIR)/metal_overlay.txt)" \
+	  -fill none -stroke yellow -strokewidth 2 -draw "$$(sed -n 2p $(FLOW_DIR)/metal_overlay.txt)" -colors 16 PNG8:$(METAL_IMAGE)
 
 # release 1.0's pin positions, which the faster grade repeats, from release 1.0's floorplan
 .PHONY: pin-positions

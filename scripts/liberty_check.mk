@@ -1,6 +1,6 @@
 VIEW_DIR ?= $(FLOW_DIR)/handoff_eco
-LIBCHECK_DEF ?= $(FLOW_DIR)/spares.def
-LIBCHECK_SPEF ?= $(FLOW_DIR)/spares.spef
+LIBCHECK_DEF ?= $(FLOW_DIR)/metal_eco.def
+LIBCHECK_SPEF ?= $(FLOW_DIR)/metal_eco.spef
 LIBCHECK_DIR ?= $(FLOW_DIR)/libcheck
 LIBCHECK_CORNERS := SS TT FF
 LIBCHECK_THREADS ?= 4
