@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13, a review of the signed-off layout added cases 14 to 20, and the review of the plan changed for release 1.2 (section Tile cut short of the specification), by one reviewer who saw only the requirements and the changed plan, added cases 21 to 29. The review of the plan changed for release 1.3 (section Spare cells of the specification), again by one reviewer with only the requirements and the changed plan, added cases 30 to 38. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13, a review of the signed-off layout added cases 14 to 20, and the review of the plan changed for release 1.2 (section Tile cut short of the specification), by one reviewer who saw only the requirements and the changed plan, added cases 21 to 29. The review of the plan changed for release 1.3 (section Spare cells of the specification), again by one reviewer with only the requirements and the changed plan, added cases 30 to 38. The review of the plan changed for release 1.4 (section Metal-only ECO of the specification and section TLAST out of place of the interface document), by one reviewer with only the requirements and the changed plan, added cases 39 to 50; where a finding was no fault of the plan, the fix column says so and names what shows it. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,63 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - Clusters are numbered column by column from the west and from the south within a column. The I/O column is found in each grade's layout, so each grade's spare map is the reference for its names.
      - Spare maps of both grades in the hand-off views (same names, different places for the I/O and engine clusters).
+   * - 39
+     - A clone on a gated or inverted leaf, or of a register behind a clock gate, samples its D net at other edges than its register and drifts from it.
+     - serious
+     - The stage clones only a register whose own leaf reaches the clock port through buffers and inverters with even parity, and gives the clone a leaf of the same kind; it stops otherwise. The registers cloned (``count``, ``beat_tuser``, ``beat_valid``, ``word[19]``, ``word_valid``) have no clock gate in the RTL.
+     - ``flow/metal_eco.tcl`` (``ungated_leaf`` on the register and on the clone's leaf); sign-off ``equiv`` and ``rtl`` of the metal netlist; ``make metal-equivalence``.
+   * - 40
+     - ``beat_tlast`` has no load enable and the mapped ``tlast_wrong`` takes the ``clk`` reset, which the plan's expression lacks, so the netlist may not match the patch.
+     - moderate
+     - None needed in the logic: ``beat_tlast`` is registered at every edge like ``beat_tuser`` and read only with ``beat_valid``, and ``tlast_wrong`` is cleared by the reset in the RTL. The plan's table now says both.
+     - Sign-off ``equiv`` (metal netlist against the patched RTL's netlist) and ``rtl``; ``+test=status_tlast`` with back-pressure on every tile.
+   * - 41
+     - If ``count`` and ``filling`` are read after the accepting edge, beat 62 is judged as the column's end and beat 4,095 is not checked.
+     - serious
+     - None needed: ``count`` equals the index of the registered fill beat, as the plan states.
+     - ``+test=status_tlast`` (TLAST missing on beat 63, early on beat 10, in place over three tiles), ``+test=status_tlast_resets`` (missing on beat 4,095, TUSER in place of beat 63 with TLAST low and high).
+   * - 42
+     - A commit taken at the beat after a misplaced TLAST clears the flag one ``clk`` period after it was set, so the claim that no misplaced TLAST is lost is false.
+     - moderate
+     - The interface's event table states the case: the flag is set for one period and cleared by the take, which clears what came before it, as for bit 3. Only a set and a take at the same beat leave it set.
+     - ``+test=status_tlast`` (TLAST on a TUSER beat that takes a commit); the case of the next beat is stated, not tested, and is listed as a weakness.
+   * - 43
+     - The resetless synchronizer and the reply need up to four ``ring_clk`` edges after the resets, and the reset nets that the new gates read are not named.
+     - moderate
+     - The gates read ``u_clk_reset.rst`` by its derived polarity. The synchronizer keeps sampling in reset, and the minimum resets (16 ``clk``, 8 ``ring_clk`` cycles) flush it as for bit 3.
+     - ``+test=status_tlast_resets`` (``clk`` reset in mid-tile, ring reset alone with bit 4 set, both resets from 0x001F, first access after each); four-state check of the metal netlist (``make metal-checks``).
+   * - 44
+     - The margin of 54 on nets rerouted lets unintended reroutes through although the plan says no other wire can move, and 54 came from one grade only.
+     - moderate
+     - The margin is release 1.2's count of 5 unasked nets in each grade, from an incremental route like this one, and not release 1.3's, which came from legalising new cells: the bound is 95 and 108. Held wiring leaves the expected count at the nets joined.
+     - Metal sign-off goal ``nets_rerouted``; ``make metal-net-changes`` (each changed net with its reason and layers).
+   * - 45
+     - The splice and the layer rule are checked only by the router; supply shapes on M1 to M5 and the non-default rules of rerouted leaves are not held.
+     - moderate
+     - The splice replaces only the changed nets' entries in the NETS section, so supply and special wiring stay as they were; sign-off ``frozen`` (base layers, M6 to M9, V5 to V9), ``drc``, ``lvs`` and ``routing`` run on the merged GDS and DEF. The kit has no antenna rules.
+     - Metal sign-off ``frozen``, ``drc``, ``lvs``, ``routing``; ``make metal-net-changes`` (layers of changed wiring).
+   * - 46
+     - Leaf qualification screens setup only, while a new sink also hurts hold into the leaf, and no MTBF is given for the new synchronizer.
+     - minor
+     - Hold is timed on the whole design at FF in func and shift mode by the stage, and at every corner by sign-off. MTBF is not computed, as for the other synchronizers.
+     - Stage's ``after.rpt`` and ``shift.rpt``; metal sign-off ``slack``, ``corners`` and ``crossings``.
+   * - 47
+     - Each inserted flip-flop shows only QN, so it inverts the rest of its chain, and the chain definition and shift hold at FF must follow.
+     - moderate
+     - The scan tracer derives each chain's length and parity from the netlist, the scan shift simulation checks them, and the stage times shift mode at SS and FF.
+     - ``make metal-checks`` (``scan-sim-final``, ``metal-scan-check``, ``metal-scan-fault``); stage's ``shift.rpt``.
+   * - 48
+     - Nothing ties the reference synthesis to the RTL, and spares, their polarity and clones have no register map.
+     - moderate
+     - Sign-off ``rtl`` compares the metal netlist with the patched RTL itself, and ``equiv`` with its synthesis, pairing renamed and cloned registers. The equivalence checker gets a copy with the used spares named as their registers and each clone's loads moved to its register.
+     - Metal sign-off ``equiv`` and ``rtl``; ``make metal-equivalence``.
+   * - 49
+     - The counts of gates and spares did not add up (29 gates in the table, 26 in the text; 6 inverters of the faster grade unlisted).
+     - minor
+     - The plan now gives 29 gates and the clones and inverters of each grade.
+     - ``reports/metal_eco/used.tsv`` of each grade; ``make metal-spare-check``.
+   * - 50
+     - No verification plan for the new function, and the port path's hold inverters assume a minimum input delay that is not stated.
+     - minor
+     - The bench tests are listed in the verification notes with their runs, and sign-off's mutants and coverage run on the patched RTL. The minimum input delay is the port budget of 0 ps at the clock's mean arrival in the limits, timed at every corner.
+     - Metal sign-off ``bench``, ``coverage``, ``mutants`` and ``constrained``; ``make metal-bench-old``.

@@ -305,7 +305,9 @@ The input unit checks every beat of the tile that it fills, from the TUSER beat 
    * - The ``clk`` domain takes a commit
      - Cleared, as ``STATUS`` bits 1 and 3 are
    * - A TUSER beat with TLAST high that takes a commit
-     - Set, so that no misplaced TLAST is lost
+     - Set, since the set comes first
+   * - A commit taken at the beat right after a beat with TLAST out of place
+     - Set for one ``clk`` period and then cleared, so a ``STATUS`` read can miss it. The commit clears what came before it, as it does for bit 3
    * - ``clk`` reset
      - Cleared
    * - ``ring_clk`` reset alone

@@ -435,3 +435,131 @@ Releases 1.0, 1.1 and 1.2 stay as they are. The spares go in as a stage of the f
 Each grade's spare database has its own sign-off configuration (``signoff/rubicon_rot_spares.toml`` and ``signoff/rubicon_rot_fast_spares.toml``) with the grade's limits, which holds placement, clock tree, pins, pin order, outline and the supply layers M8 and M9 with their vias frozen against the ECO database. Its goals are the cells added, exactly 708, no cell moved, and the grade's recovery bound on leakage at TT (1.08 mW, and 1.07 mW in the faster grade). The stage routes 118 new tie nets, and the router also changes the wiring of some nets that it did not take up, where a new cell's pins or a new wire meet existing M1 to M3 wiring. Release 1.2's ECO changed 5 such nets in each grade for 18 new cells (run record "Functional ECO: tile cut short"), 10 for 36 cells in both. The one-sided 95% upper limit of a Poisson count of 10 is 16.96, which scales to 334 nets for 708 cells, so the bound on nets rerouted is the 118 tie nets plus 334 others: 452.
 
 In release 1.3 the spare database is the delivered one of each grade, and the Vt-mix report is made from it. The spares count as cells, and ``make vt-mix`` gives the shares with and without them. Both must meet the targets, since 708 RVT spares could otherwise lift an RVT share of 28.9% to 30%.
+
+Metal-only ECO: TLAST out of place (release 1.4)
+------------------------------------------------
+
+Release 1.4 adds ``STATUS`` bit 4, "TLAST out of place", to the spare database of each grade as a change of metal alone, as it would come to a block after its base masks are made. The behaviour at the ports is given in the interface document (section TLAST out of place). No cell is added, removed, resized or moved, fillers included. Only the pins of spare cells, the nets that they join and the wiring of those nets change, on M1 to M5 and the vias V1 to V4, so that M6, M7 and the supply layers stay as in release 1.3.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Register
+     - Clock
+     - Function
+   * - ``u_in_pack.beat_tlast``
+     - ``clk``
+     - ``s_axis_tlast`` registered at every edge like ``beat_tuser``, without reset, so it is read only while ``beat_valid`` is high
+   * - ``u_in_pack.tlast_wrong``
+     - ``clk``
+     - high for one cycle after a beat of the tile that the unit fills whose TLAST is out of place, registered beside ``tile_cut``: ``beat_valid & (beat_tuser ? beat_tlast : filling & (beat_tlast ^ (count[5:0] == 63)))``
+   * - ``u_ctrl.tlast_flag``
+     - ``clk``
+     - set by ``tlast_wrong``, else cleared by a taken commit, and cleared by the ``clk`` reset, written like ``cut_flag``
+   * - ``u_ring.u_tlast_sync``
+     - ``ring_clk``
+     - two-flip-flop synchronizer without reset. Its output is bit 4 of the ``STATUS`` read data
+
+``count`` holds the index of a fill beat, and a TUSER beat is beat 0, so the TUSER branch needs TLAST low. The crossing is bounded at 500 ps like the tile-cut flag's, for the same lag, in ``constraints/metal_eco.sdc``. That file finds the first stage through the net that the change names (``metal_eco_net_flag_value``), since its spare differs between layouts, and only the metal stage, the metal sign-off modes and the metal hand-off SDC read it.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+Spare flip-flops store their next value and show the inverse on QN, as synthesis maps every register. The gates below use the types of a cluster. An AOI22 whose A2 and B2 stay on the tie-high net serves as a NOR2, and an OAI21 whose A2 moves to the cluster's tie-low net serves as a NAND2, so each cluster offers two NOR2, two NAND2, two inverters and an XOR2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Gate
+     - Kind
+     - Inputs and function
+   * - ``tlast_delay_1`` to ``_4``
+     - INV
+     - two inverter pairs between ``s_axis_tlast`` and ``beat_tlast``, for hold on the short port path
+   * - ``count_01``
+     - NOR2
+     - inverse of ``count[0]`` and ``count[1]``, giving both bits high
+   * - ``count_23_n``, ``count_45_n``
+     - NAND2
+     - ``count[2]`` with ``count[3]``, and ``count[4]`` with ``count[5]``
+   * - ``count_25``, ``count_25_n``
+     - NOR2, INV
+     - ``count[5:2]`` all high, and its inverse
+   * - ``count_01_n``
+     - NAND2
+     - ``count_01`` with the inverse of ``beat_tuser``
+   * - ``row_last``
+     - NOR2
+     - ``count[5:0]`` equal to 63 on a beat without TUSER
+   * - ``tlast_ok``
+     - XOR2
+     - QN of ``beat_tlast`` with ``row_last``: low when TLAST is out of place
+   * - ``outside``
+     - NOR2
+     - ``beat_tuser`` and ``filling`` both low
+   * - ``wrong_beat``
+     - NOR2
+     - ``outside`` and ``tlast_ok`` both low
+   * - ``valid_beat``
+     - NOR2
+     - ``beat_valid`` high and the ``clk`` reset released
+   * - ``wrong_next_n``, ``wrong_next``
+     - NAND2, INV
+     - next value of ``tlast_wrong``
+   * - ``flag_kept``
+     - OAI21
+     - QN of ``tlast_flag`` or the taken commit, with QN of ``tlast_wrong``: the flag's next value before the reset
+   * - ``flag_kept_n``, ``flag_next``
+     - INV, NOR2
+     - the same with the ``clk`` reset
+   * - ``flag_value``, ``meta_value``, ``sync_value``
+     - INV
+     - the true value of each flip-flop for the next stage or the read
+   * - ``read_valid``
+     - NOR2
+     - ``word_valid`` and address bit 3 (``word[19]``)
+   * - ``read_zero_n``, ``read_rest_n``
+     - NAND2
+     - release 1.2's decode nets (``eco_status_net_address_zero``, ``_control_zero``, ``_rest_zero``) and ``read_valid``
+   * - ``read_status``
+     - NOR2
+     - a read that executes at the ``STATUS`` address
+   * - ``status_n``, ``status_next``
+     - AOI22, INV
+     - the old next value of ``ring_out_data[4]`` or-ed with the read of a set synchronizer, into its D pin
+
+That is 5 flip-flops and 29 gates. The clones and inverters of the taps (section Taps) come on top. ``ring_out_data[4]`` reads 0 at the ``STATUS`` address up to release 1.3, so or-ing the read into its old next value leaves every other address as it was. The taken commit is release 1.2's net ``eco_status_net_take``.
+
+Taps
+~~~~
+
+The stage finds every register that the change reads by its RTL name, derives the polarity of its QN from the layout as release 1.2's ECO does, and takes each input from the nearest buffered copy of the register at the level that the gate needs. A net that is routed again loses all its wiring, so a copy qualifies only when its wiring lies on M1 to M5 and V1 to V4. The register copies with the least slack are those of ``count[1:0]``, ``beat_tuser`` and ``beat_valid``, which feed the input unit's ready path (8 to 60 ps at SS in the faster grade). A spare buffer beside the driver does not help there, since the nearest cluster stands 9 to 43 um away and its wire loads the critical net as much as the gate would. The first run of the faster grade took each such tap through the nearest free spare buffer and missed setup by 145 ps. So a copy with less than 100 ps of setup slack at SS before the change is not tapped at all. The register is cloned instead: a spare flip-flop near it takes the register's own D net and a clock leaf of the same clock, and its QN feeds the change. The D net must keep 20 ps of slack and be wired within the change's layers. Where the only copies of a register at one level are wired above M5, a spare inverter on a copy of the other level serves, and where no copy is wired low enough at either level, the register is cloned in the same way. Each grade's record (``reports/metal_eco/taps.tsv`` and ``copies.tsv``) names the copy, clone or inverter of every tap with its slack.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Each used spare flip-flop, clones included, takes the clock leaf of the nearest flip-flop of its domain whose leaf reaches its clock port through buffers and inverters alone, and goes into that flip-flop's scan chain just ahead of it with its scan enable and shift input, the synchronizer's two stages in order, so that no chain ends on the first stage. A new sink slows its leaf, so a leaf qualifies only when every register on it keeps 30 ps of setup slack at SS; the first run of the faster grade put three clones on the input unit's own leaf and lost 7.7 ps on ``s_axis_tready``. Leaf, scan-enable and shift nets are routed again, so they too must be wired within M1 to M5. The chains grow by the used flip-flops, and each grade's record gives their lengths.
+
+Spares used
+~~~~~~~~~~~
+
+Each gate goes to the nearest free spare of its kind, measured from the mean place of its inputs' drivers, in the order of the table, so each grade's layout decides its own spares. In both grades the change takes one cluster beside the input unit's registers (``spare_north_3``) and its neighbours for the beat check, clusters next to the controller for the flag and the synchronizer, and clusters near ``ring_out_data[4]`` for the read. The release 1.0 grade uses 37 spares in 10 clusters: the 5 flip-flops and 29 gates and 3 clones (``count[0]``, ``count[1]`` and ``word[19]``), and joins 90 nets. The faster grade uses 45 spares in 15 clusters: the 34 cells, 5 clones (``count[2]``, ``count[3]``, ``beat_tuser``, ``beat_valid`` and ``word_valid``) and 6 inverters on copies or clones, and joins 103 nets. Every other spare stays tied, open and dont_touch, and only the used spares and the tie nets of their clusters lose dont_touch. The spare map of each grade's hand-off marks the used spares and what remains per region.
+
+Wiring and bounds
+~~~~~~~~~~~~~~~~~
+
+The router moves wires that it was not asked to when it repairs its own violations next to new wiring: release 1.2's ECO moved 5 nets in each grade, and release 1.3's spares 54 and 49. To keep every other wire, the changed nets are routed in a scratch session that reads the edited DEF and turns every other routed net into special wiring with its own shapes. The router takes special wiring as fixed, routes only the changed nets on M2 to M5, and their wiring is spliced into the edited DEF (``scripts/def_splice.py``). No wire of another net can move. The bound on nets rerouted is the nets that the change joins plus a margin of 5. Release 1.3's 54 and 49 came from legalising new cells among existing wiring, which a metal change does not do, while release 1.2's 5 nets in each grade came from an incremental route of changed nets like this one, so that count is the margin for a sign-off count that differs from the stage's own: 95 in the release 1.0 grade and 108 in the faster grade.
+
+Application to each layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.3 stay as they are. The RTL and bench change is a second patch (``eco/status_tlast.patch``) that ``make metal-src`` applies after release 1.2's to a copy in ``build/metal/src``, named by ``design_metal.json`` and ``design_fast_metal.json``. ``make metal-synth`` synthesizes it for the grade, and that netlist is the reference of the metal sign-off, so that ``equiv`` proves the metal change equal to the RTL change.
+
+The change is one stage of the flow (``flow/metal_eco.tcl``, ``make metal-eco``), the same script for both grades, on the grade's spare database and parasitics, in four sessions: the connections, the routing of the changed nets with every other wire held, the splice, and the finish, which puts dont_touch back on every unused spare, extracts, and times func mode at SS and FF. A last session times shift mode. The stage stops on negative slack, on a router violation, and on any changed net that was wired above M5. It writes its database, DEF, netlist, parasitics and records (``reports/metal_eco``: used spares, taps, copies, chains, slack of the new paths), ``make metal-eco-gds`` merges its GDS, ``make views`` writes the hand-off views of the metal database into ``handoff_metal`` of the grade's build folder, and ``make metal-vt-mix`` its Vt mix.
+
+Each grade's metal database has its own sign-off configuration (``signoff/rubicon_rot_metal.toml`` and ``signoff/rubicon_rot_fast_metal.toml``) with the grade's limits, which holds base layers, clock tree, pins, pin order, outline and the layers M6 to M9 with V5 to V9 frozen against the spare database, except for the used spare flip-flops, which become sinks of the clock tree. Its goals are no cell added, removed, resized or moved, the bound on nets rerouted, and the grade's recovery bound on leakage at TT. ``s_axis_tlast`` is no longer an unread input, and the new crossing is a synchroniser named by the flag's and the first stage's output nets. In release 1.4 the metal database is the delivered one of each grade.

@@ -705,7 +705,8 @@ connect $status_flop D [dict get $outputs status_next]
 set tap_report {}
 foreach tap $taps {
   lassign $tap gate source net
-  lappend tap_report [list $gate $source [$net getName] [driver_slack $net]]
+  set slack [driver_slack $net]
+  lappend tap_report [list $gate $source [$net getName] [expr {$slack == 1e9 ? "no path" : $slack}]]
 }
 
 # clocks and scan: each new flip-flop takes the leaf of its own clock that clocks the nearest flip-flop, and goes

@@ -92,7 +92,7 @@ to = ["u_ctrl.active"]
 reason = "the commit set changes only in a commit, which is refused while the request or the synchronized acknowledge is high, so it is stable whenever the synchronized request that enables its copy is high"
 
 # the project's own bounds on the change (specification, section Metal-only ECO): no cell added, removed, resized or
-# moved, and the nets that the change joins (90) plus the margin of 54 derived from releases 1.2 and 1.3
+# moved, and the nets that the change joins (90) plus the margin of 5 derived from releases 1.2 and 1.3
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -111,7 +111,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 144
+max = 95
 
 # leakage stays under the recovery's own bound at TT (sign-off's power check, same workload)
 [[goal]]
