@@ -543,12 +543,12 @@ The stage finds every register that the change reads by its RTL name, derives th
 Clocks and scan
 ~~~~~~~~~~~~~~~
 
-Each used spare flip-flop, clones included, takes the clock leaf of the nearest flip-flop of its domain whose leaf reaches its clock port through buffers and inverters alone, and goes into that flip-flop's scan chain just ahead of it with its scan enable and shift input, the synchronizer's two stages in order, so that no chain ends on the first stage. A new sink slows its leaf, so a leaf qualifies only when every register on it keeps 30 ps of setup slack at SS; the first run of the faster grade put three clones on the input unit's own leaf and lost 7.7 ps on ``s_axis_tready``. Leaf, scan-enable and shift nets are routed again, so they too must be wired within M1 to M5. The chains grow by the used flip-flops, and each grade's record gives their lengths.
+Each used spare flip-flop, clones included, takes the clock leaf of the nearest flip-flop of its domain whose leaf reaches its clock port through buffers and inverters alone, and goes into that flip-flop's scan chain just ahead of it with its scan enable and shift input, the synchronizer's two stages in order, so that no chain ends on the first stage. A new sink slows its leaf, so a leaf qualifies only when every register on it keeps 30 ps of setup slack at SS; the first run of the faster grade put three clones on the input unit's own leaf and lost 7.7 ps on ``s_axis_tready``. Leaf, scan-enable and shift nets are routed again, so they too must be wired within M1 to M5. The chains grow by the used flip-flops, each of which turns its chain's inversion over. In the release 1.0 grade the 15 ``clk`` chains become 6 of 489 flip-flops (inverting), 6 of 490, 2 of 491 (inverting) and one of 493 (inverting), and the ``ring_clk`` chain 267; in the faster grade 5 of 489 (inverting), 6 of 490, 3 of 491 (inverting), one of 493 (inverting) and 267.
 
 Spares used
 ~~~~~~~~~~~
 
-Each gate goes to the nearest free spare of its kind, measured from the mean place of its inputs' drivers, in the order of the table, so each grade's layout decides its own spares. In both grades the change takes one cluster beside the input unit's registers (``spare_north_3``) and its neighbours for the beat check, clusters next to the controller for the flag and the synchronizer, and clusters near ``ring_out_data[4]`` for the read. The release 1.0 grade uses 37 spares in 10 clusters: the 5 flip-flops and 29 gates and 3 clones (``count[0]``, ``count[1]`` and ``word[19]``), and joins 90 nets. The faster grade uses 45 spares in 15 clusters: the 34 cells, 5 clones (``count[2]``, ``count[3]``, ``beat_tuser``, ``beat_valid`` and ``word_valid``) and 6 inverters on copies or clones, and joins 103 nets. Every other spare stays tied, open and dont_touch, and only the used spares and the tie nets of their clusters lose dont_touch. The spare map of each grade's hand-off marks the used spares and what remains per region.
+Each gate goes to the nearest free spare of its kind, measured from the mean place of its inputs' drivers, in the order of the table, so each grade's layout decides its own spares. In both grades the change takes one cluster beside the input unit's registers (``spare_north_3``) and its neighbours for the beat check, clusters next to the controller for the flag and the synchronizer, and clusters near ``ring_out_data[4]`` for the read. The release 1.0 grade uses 37 spares in 10 clusters: the 5 flip-flops and 29 gates and 3 clones (``count[0]``, ``count[1]`` and ``word[19]``), and joins 90 nets. The faster grade uses 45 spares in 15 clusters: the 34 cells, 5 clones (``count[2]``, ``count[3]``, ``beat_tuser``, ``beat_valid`` and ``word_valid``) and 6 inverters on copies or clones, and joins 103 nets. Every other spare stays tied, open and dont_touch, and only the used spares and the tie nets of their clusters lose dont_touch. The spare map of each grade's hand-off marks the used spares and what remains per region. The change leaves 50 complete clusters of 59 in the release 1.0 grade and 46 in the faster grade, none in the I/O column but one. Measured from the clusters that the change leaves whole, the farthest flip-flop lies 45.2 um (release 1.0 grade) and 69.0 um (faster grade) away, so the bound on reach after the change is 70 um, against 25 um before it; ``make metal-spare-check`` holds the unused spares to the plan and the reach to that bound. A later change near the input unit and the controller takes its spares from farther away.
 
 Wiring and bounds
 ~~~~~~~~~~~~~~~~~

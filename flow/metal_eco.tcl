@@ -602,7 +602,7 @@ dict for {name cell} $gate_cells {
 
 # the nearest copy of a register at a level, on nets wired within the change's layers; where only the other level
 # is so wired, a spare inverter beside that copy's driver gives it
-proc nearest_copy {register_name level anchor} {
+proc nearest_copy {register_name level anchor domain} {
   foreach wanted_level [list $level [expr {1 - $level}]] {
     set best {}
     set wanted [expr {[dict get $::polarity $register_name] ^ $wanted_level}]
@@ -626,7 +626,7 @@ proc nearest_copy {register_name level anchor} {
       set inverse [new_net $name]
       connect $inst A $net
       connect $inst Y $inverse
-      dict set ::gate_cells copy_$name [list $inst $cluster $role inv [lindex [split $register_name .] 0] {}]
+      dict set ::gate_cells copy_$name [list $inst $cluster $role inv $domain {}]
       return $inverse
     }
   }
@@ -663,7 +663,7 @@ proc nearest_copy {register_name level anchor} {
     clear_flags $inst $cluster
     connect $inst A $clone_net
     connect $inst Y [new_net $inverse_name]
-    dict set ::gate_cells $inverse_name [list $inst $cluster $role inv {} {}]
+    dict set ::gate_cells $inverse_name [list $inst $cluster $role inv $domain {}]
   }
   [[lindex [dict get $::gate_cells $inverse_name] 0] findITerm Y] getNet
 }
@@ -677,7 +677,7 @@ dict for {name cell} $gate_cells {
     lassign [split $source :] source_kind source_name level
     switch $source_kind {
       reg {
-        set net [nearest_copy $source_name $level $anchor]
+        set net [nearest_copy $source_name $level $anchor $domain]
         lappend taps [list $name $source $net]
       }
       net {

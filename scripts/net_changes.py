@@ -410,6 +410,14 @@ def layers(before, after):
     return " ".join(sorted({shape[0] for shape in before ^ after})) or "-"
 
 
+def pin_list(verb, pins, most=6):
+    if not pins:
+        return ""
+    names = [f"{instance}/{pin}" for instance, pin in sorted(pins)]
+    more = f" and {len(names) - most} more" if len(names) > most else ""
+    return f"{verb} {' '.join(names[:most])}{more}"
+
+
 def compare(start_path, final_path, start_design=None, final_design=None):
     """Rows of [net, class, layers, note, wiring differs, (shapes removed, shapes added)]."""
     start = {}
@@ -432,7 +440,8 @@ def compare(start_path, final_path, start_design=None, final_design=None):
             continue
         notes = []
         if old_pins != pins:
-            notes.append(f"pins +{len(pins - old_pins)} -{len(old_pins - pins)}")
+            moved = [text for text in (pin_list("joined", pins - old_pins), pin_list("left", old_pins - pins)) if text]
+            notes.append(f"pins +{len(pins - old_pins)} -{len(old_pins - pins)} ({'; '.join(moved)})")
         if old_wiring != wiring:
             notes.append(f"shapes {len(old_wiring)} -> {len(wiring)}, "
                          f"+{len(wiring - old_wiring)} -{len(old_wiring - wiring)}")
@@ -532,6 +541,27 @@ def boxes(shape, kit, vias, scale):
     return [(layer, (x1 * scale - half, y1 * scale - low, x2 * scale + half, y2 * scale + high))]
 
 
+def via_layers(rows, kit, design):
+    """Names each via of the changed shapes by its metal and cut layers, so that a row lists layers alone."""
+    vias = {name: set(boxes) for name, boxes in kit["vias"].items()}
+    vias.update({name: set(boxes) for name, boxes in design.get("vias", {}).items()})
+    for row in rows:
+        names = set()
+        for shape in row[5][0] ^ row[5][1]:
+            if shape[0] in kit["widths"]:
+                names.add(shape[0])
+            elif shape[0] in vias:
+                names |= vias[shape[0]]
+            else:
+                raise DefError(f"{shape[0]} in net {row[0]} is neither a routing layer nor a via of the LEF or the DEF")
+        row[2] = " ".join(sorted(names, key=layer_order)) or "-"
+
+
+def layer_order(name):
+    digits = "".join(character for character in name if character.isdigit())
+    return (int(digits) if digits else 0, name)
+
+
 def gap(first, second):
     dx = max(0.0, first[0] - second[2], second[0] - first[2])
     dy = max(0.0, first[1] - second[3], second[1] - first[3])
@@ -605,15 +635,25 @@ def main():
     parser.add_argument("--reach", type=float, default=1.0, help="um within which a new cell or wire is a reason")
     parser.add_argument("--existing", action="store_true", help="leave new nets out of the table")
     parser.add_argument("--title", help="first line of the output, which then gives the summary before the table")
+    parser.add_argument("--via-layers", action="store_true", help="list the metal and cut layers of each via")
+    parser.add_argument("--expect-classes", nargs="+", metavar="CLASS",
+                        help="classes that an existing net may have, with every other class reported as unexpected")
+    parser.add_argument("--expect-layers", nargs="+", metavar="LAYER",
+                        help="layers that changed wiring may use, with every other layer reported as unexpected")
     args = parser.parse_args()
-    if args.near and not args.lef:
-        parser.error("--near needs the cell sizes of --lef")
+    if (args.near or args.via_layers) and not args.lef:
+        parser.error("--near and --via-layers need the LEF files")
+    if args.expect_layers and not args.via_layers:
+        parser.error("--expect-layers needs --via-layers")
 
-    designs = ({}, {}) if args.near else (None, None)
+    designs = ({}, {}) if args.near or args.via_layers else (None, None)
     try:
         rows = compare(args.start_def, args.final_def, *designs)
+        kit = lef_kit(args.lef) if args.lef else None
+        if args.via_layers:
+            via_layers(rows, kit, designs[1])
         if args.near:
-            near(rows, *designs, lef_kit(args.lef), args.reach)
+            near(rows, *designs, kit, args.reach)
     except (OSError, DefError, UnicodeDecodeError) as error:
         name = getattr(error, "filename", None)
         print(f"net_changes: {name + ': ' if name else ''}{error.strerror if name else error}", file=sys.stderr)
@@ -626,6 +666,26 @@ def main():
                f"{counts['wiring only']} wiring only), {counts['removed']} removed, "
                f"{rerouted} whose wiring differs (removed ones included)")
 
+    # changed layers in total, and whatever the caller did not expect
+    totals = []
+    for label, group in (("existing nets", [row for row in rows if row[1] != "new"]),
+                         ("new nets", [row for row in rows if row[1] == "new"])):
+        counts_by_layer = defaultdict(int)
+        for row in group:
+            for layer in row[2].split():
+                if layer != "-":
+                    counts_by_layer[layer] += 1
+        layers_text = ", ".join(f"{layer} {counts_by_layer[layer]}" for layer in sorted(counts_by_layer, key=layer_order))
+        totals.append(f"{label} {layers_text or 'none'}")
+    layer_summary = f"changed wiring by layer (nets): {'; '.join(totals)}"
+    unexpected = []
+    for row in sorted(rows, key=lambda row: (CLASSES.index(row[1]), row[0])):
+        if args.expect_classes and row[1] != "new" and row[1] not in args.expect_classes:
+            unexpected.append(f"UNEXPECTED: {row[0]} is {row[1]} ({row[3]})")
+        outside = [layer for layer in row[2].split() if layer != "-" and layer not in (args.expect_layers or [layer])]
+        if outside:
+            unexpected.append(f"UNEXPECTED: {row[0]} ({row[1]}) has changed wiring on {' '.join(outside)}")
+
     rows.sort(key=lambda row: (CLASSES.index(row[1]), row[0]))
     header = ["net", "class", "layers", "note"]
     if args.near:
@@ -633,13 +693,20 @@ def main():
     lines = ["\t".join(header)] + ["\t".join(row[:4] + row[6:]) for row in rows
                                    if not (args.existing and row[1] == "new")]
     if args.title:
-        lines[:0] = [args.title, summary]
+        lines[:0] = [args.title, summary] + ([layer_summary] if args.via_layers else []) + unexpected
     if args.out:
         with open(args.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
     else:
         print("\n".join(lines))
     print(f"net_changes: {summary}", file=sys.stderr)
+    if args.via_layers:
+        print(f"net_changes: {layer_summary}", file=sys.stderr)
+    for line in unexpected[:20]:
+        print(f"net_changes: {line}", file=sys.stderr)
+    if unexpected:
+        print(f"net_changes: FAIL, {len(unexpected)} unexpected changes", file=sys.stderr)
+        return 1
     return 0
 
 

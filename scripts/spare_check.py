@@ -182,9 +182,10 @@ def read_def(path):
 class Spares:
     """Spare cells known by their connections alone, whatever their names."""
 
-    def __init__(self, layout, macros):
+    def __init__(self, layout, macros, used=frozenset()):
         self.layout = layout
         self.macros = macros
+        self.used = used
         self.logic = set()
         self.ties = set()
 
@@ -196,7 +197,7 @@ class Spares:
 
         for name, (master, _) in layout.components.items():
             macro = macros.get(master)
-            if macro is not None and macro.inputs and self.reason(name) is None:
+            if macro is not None and macro.inputs and name not in used and self.reason(name) is None:
                 self.logic.add(name)
         for name, (master, _) in layout.components.items():
             macro = macros.get(master)
@@ -249,9 +250,9 @@ class Spares:
         if macro is None or not macro.tie:
             return "it is not a tie cell"
         loads = [pin for output in macro.outputs for pin in self.others((name, output))]
-        if not loads:
+        if not loads and not self.used:
             return "it drives nothing"
-        foreign = [pin for pin in loads if pin[0] not in self.logic]
+        foreign = [pin for pin in loads if pin[0] not in self.logic and pin[0] not in self.used]
         return f"it drives {' '.join(foreign[0])}, which is not a spare" if foreign else None
 
     @property
@@ -276,6 +277,25 @@ def parse_tie(entry):
     return fields[0], fields[1], int(fields[2])
 
 
+def read_used(path):
+    """Spares taken up by a metal change, by instance, with the master and cluster that the change recorded."""
+    used = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:3] != ["instance", "master", "cluster"]:
+            raise CheckError(f"{path}: the header does not start with instance, master, cluster")
+        for line_number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if not line.strip():
+                continue
+            if len(fields) < 3 or not all(fields[:3]):
+                raise CheckError(f"{path}: line {line_number}: no instance, master and cluster")
+            if fields[0] in used:
+                raise CheckError(f"{path}: line {line_number}: {fields[0]} is listed twice")
+            used[fields[0]] = (fields[1], fields[2])
+    return used
+
+
 def centre(layout, macros, name):
     master, place = layout.components[name]
     if place is None:
@@ -296,7 +316,12 @@ def main():
     parser.add_argument("--tie-high", required=True, help="type:master:largest fanout")
     parser.add_argument("--tie-low", required=True, help="type:master:largest fanout")
     parser.add_argument("--regions", nargs="+", default=list(REGIONS))
+    parser.add_argument("--used", help="spares used by a metal change (instance, master, cluster, ...), TSV")
+    parser.add_argument("--distance-after", type=float,
+                        help="um, the bound of --distance for the clusters that a metal change left whole")
     args = parser.parse_args()
+    if args.used and args.distance_after is None:
+        parser.error("--used needs --distance-after")
 
     failures = []
 
@@ -308,6 +333,7 @@ def main():
         ties = {"high": parse_tie(args.tie_high), "low": parse_tie(args.tie_low)}
         macros = read_lefs(args.lef)
         layout = read_def(args.def_file)
+        used = read_used(args.used) if args.used else {}
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"spare check: FAIL, {error}")
         return 1
@@ -321,11 +347,24 @@ def main():
             print(f"spare check: FAIL, no LEF macro of the spare master {master}")
             return 1
 
-    spares = Spares(layout, macros)
+    spares = Spares(layout, macros, frozenset(used))
     named = {name for name in layout.components if name.startswith("spare_")}
 
+    # used spares against the record of the change
+    for name, (master, cluster) in sorted(used.items()):
+        match = SPARE_NAME.match(name)
+        if name not in layout.components:
+            fail(f"{name} is listed as used, but there is no such cell")
+        elif not match or f"spare_{match['region']}_{match['number']}" != cluster:
+            fail(f"{name} is listed as used in cluster {cluster}, but its name is not of that cluster")
+        elif layout.components[name][0] != master:
+            fail(f"{name} is listed as used as {master}, but is {layout.components[name][0]}")
+        elif macros[master].inputs and spares.reason(name) is None:
+            fail(f"{name} is listed as used, but is still tied and open like a spare")
+    used_here = set(used) & set(layout.components)
+
     # names against connections
-    for name in sorted(named - spares.cells):
+    for name in sorted(named - spares.cells - used_here):
         macro = macros[layout.components[name][0]]
         reason = spares.tie_reason(name) if macro.tie else spares.reason(name)
         fail(f"{name} is named as a spare, but {reason}")
@@ -340,7 +379,7 @@ def main():
     tie_types = {ties[level][0]: (ties[level][1], level) for level in ties}
 
     clusters = defaultdict(dict)
-    for name in sorted(named | spares.cells):
+    for name in sorted(named | spares.cells | used_here):
         match = SPARE_NAME.match(name)
         if not match:
             fail(f"{name}: name not of the form spare_<region>_<n>_<type>")
@@ -372,12 +411,15 @@ def main():
                 problems.append(f"{kind} drives {', '.join(sorted(str(net) for net in nets))}, not {net_name}")
             loads = {pin for pin in outputs for pin in spares.others((tie, pin))}
             wanted = {(cells[other], pin) for other, (_, other_level) in expected.items()
-                      if other_level == level and other in cells
+                      if other_level == level and other in cells and cells[other] not in used_here
                       for pin in macros[layout.components[cells[other]][0]].inputs}
-            if len(loads) > largest:
-                problems.append(f"{kind} drives {len(loads)} pins, more than {largest}")
-            if loads - wanted:
-                problems.append(f"{kind} drives {' '.join(sorted(loads - wanted)[0])}, not a {level} input of its cluster")
+            # a used cell of the cluster may keep or take a tie input, as an AOI22 that serves as a NOR2
+            taken = {pin for pin in loads if pin[0] in used_here and pin[0] in cells.values()}
+            if len(loads - taken) > largest:
+                problems.append(f"{kind} drives {len(loads - taken)} pins, more than {largest}")
+            if loads - wanted - taken:
+                problems.append(f"{kind} drives {' '.join(sorted(loads - wanted - taken)[0])}, "
+                                f"not a {level} input of its cluster")
             if wanted - loads:
                 problems.append(f"{kind} does not drive {' '.join(sorted(wanted - loads)[0])}")
 
@@ -388,10 +430,10 @@ def main():
                 problems.append(f"{name} is not placed")
         if problems:
             fail(f"cluster {label} is incomplete: {'; '.join(problems[:4])}")
-        else:
+        elif not used_here & set(cells.values()):
             complete.append((label, list(cells.values())))
 
-    total_cells = len(named | spares.cells)
+    total_cells = len(named | spares.cells | used_here)
     if len(clusters) != args.clusters:
         fail(f"{len(clusters)} clusters, {args.clusters} expected")
     if total_cells != args.cells:
@@ -400,25 +442,50 @@ def main():
     # counts by region and type
     kinds = [kind for kind, *_ in mix] + [ties["high"][0], ties["low"][0]]
     columns = ["clusters"] + kinds + ["cells"]
-    rows = {}
-    for (region, _), cells in clusters.items():
-        row = rows.setdefault(region, dict.fromkeys(columns, 0))
-        row["clusters"] += 1
-        row["cells"] += len(cells)
-        for kind in cells:
-            base = kind if kind in row else kind.rstrip("0123456789")
-            if base in row:
-                row[base] += 1
-    regions = [region for region in args.regions if region in rows] + sorted(set(rows) - set(args.regions))
-    rows["total"] = {column: sum(rows[region][column] for region in regions) for column in columns}
-    print(f"spare cells of {args.def_file}")
-    print(f"{'region':8}" + "".join(f"{column:>9}" for column in columns))
-    for region in regions + ["total"]:
-        print(f"{region:8}" + "".join(f"{rows[region][column]:9d}" for column in columns))
+    whole = {label for label, _ in complete}
+
+    def base(kind):
+        return kind if kind in kinds else kind.rstrip("0123456789")
+
+    def table(title, keep, counted):
+        rows = {}
+        for (region, number), cells in clusters.items():
+            row = rows.setdefault(region, dict.fromkeys(columns, 0))
+            row["clusters"] += counted(f"{region}_{number}")
+            for kind, name in cells.items():
+                if keep(name):
+                    row["cells"] += 1
+                    if base(kind) in row:
+                        row[base(kind)] += 1
+        regions = [region for region in args.regions if region in rows] + sorted(set(rows) - set(args.regions))
+        rows["total"] = {column: sum(rows[region][column] for region in regions) for column in columns}
+        print(title)
+        print(f"{'region':8}" + "".join(f"{column:>9}" for column in columns))
+        for region in regions + ["total"]:
+            print(f"{region:8}" + "".join(f"{rows[region][column]:9d}" for column in columns))
+
+    table(f"spare cells of {args.def_file}", lambda name: True, lambda label: 1)
     print(f"{len(complete)} complete clusters of {len(clusters)}")
 
+    # what the metal change took and what it left
+    if args.used:
+        print(f"used spares of {args.used}, by cluster")
+        by_kind = defaultdict(int)
+        for (region, number), cells in sorted(clusters.items()):
+            taken = sorted(kind for kind, name in cells.items() if name in used_here)
+            for kind in taken:
+                by_kind[base(kind)] += 1
+            if taken:
+                print(f"  {region + '_' + str(number):12}{len(taken):3d}  {' '.join(taken)}")
+        print(f"used spares by type: {len(used_here)} cells, "
+              + ", ".join(f"{kind} {by_kind[kind]}" for kind in kinds if by_kind[kind]))
+        table("unused spare cells, with the clusters that the change left whole", lambda name: name not in used_here,
+              lambda label: label in whole)
+
     # every functional flip-flop against the farthest cell of its nearest complete cluster
-    flops = [name for name, (master, _) in layout.components.items() if FLOP.match(master) and name not in spares.cells]
+    flops = [name for name, (master, _) in layout.components.items()
+             if FLOP.match(master) and name not in spares.cells and name not in used_here]
+    bound = args.distance_after if args.used else args.distance
     if not flops:
         fail("no functional flip-flops")
     elif not complete:
@@ -439,12 +506,13 @@ def main():
                            for label, low_sum, high_sum, low_difference, high_difference in reach)
                 if best[0] > worst[0]:
                     worst = (best[0], flop, best[1])
-                if best[0] > args.distance:
+                if best[0] > bound:
                     far.append(flop)
-            print(f"worst flip-flop: {worst[1]}, {worst[0]:.2f} um from every cell of cluster {worst[2]} "
-                  f"({len(flops)} flip-flops, bound {args.distance:g} um)")
+            when = " after the change" if args.used else ""
+            print(f"worst flip-flop{when}: {worst[1]}, {worst[0]:.2f} um from every cell of cluster {worst[2]} "
+                  f"({len(flops)} flip-flops, bound {bound:g} um)")
             if far:
-                fail(f"{len(far)} flip-flops are farther than {args.distance:g} um from every complete cluster, "
+                fail(f"{len(far)} flip-flops are farther than {bound:g} um from every complete cluster, "
                      f"the worst {worst[1]} at {worst[0]:.2f} um")
         except CheckError as error:
             fail(str(error))
@@ -456,7 +524,8 @@ def main():
     if failures:
         print(f"spare check: FAIL, {len(failures)} failures")
         return 1
-    print(f"spare check: PASS, {len(clusters)} clusters, {total_cells} cells")
+    print(f"spare check: PASS, {len(clusters)} clusters, {total_cells} cells"
+          + (f", {len(used_here)} used, {len(complete)} clusters whole" if args.used else ""))
     return 0
 
 
