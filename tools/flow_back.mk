@@ -511,7 +511,7 @@ metal-equivalence: metal-synth metal-eco
 # the project's own checks on the metal database
 metal-checks: metal-eco
 	$(MAKE) --no-print-directory -k latency xprop-rtl xprop-netlist xprop-final scan-sim-final metal-scan-check metal-scan-fault \
-	  metal-spare-check metal-spare-check-fault CHECKS_DIR=$(METAL_CHECKS_DIR) \
+	  metal-spare-check metal-spare-check-fault metal-net-changes metal-net-changes-fault CHECKS_DIR=$(METAL_CHECKS_DIR) \
 	  CHECKS_RTL="$(METAL_RTL)" CHECKS_SYNTH_NETLIST=$(METAL_NETLIST) CHECKS_FINAL_NETLIST=$(FLOW_DIR)/metal_eco.v
 
 metal-vt-mix: $(FLOW_DIR)/metal_eco.odb
