@@ -6,7 +6,7 @@ Rubicon-ROT is delivered as a hard block in two speed grades, release 1.0 at 941
 Views
 -----
 
-In release 1.3 the delivered database of each grade is its spare database (:doc:`specification`, section Spare cells), the ECO database of release 1.2 (section Tile cut short) with 59 clusters of spare cells in free sites. ``make views`` writes its hand-off views into ``build/flow/handoff_spares``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_spares``, each with the spare map ``rubicon_rot_spare_map.tsv`` (``make spares-views``). ``make eco-views`` still writes release 1.2's views of the ECO databases into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all six sets. The figures below are those of the release run of both grades (run record "Release 1.3") unless a section names another.
+In release 1.4 the delivered database of each grade is its metal database (:doc:`specification`, section Metal-only ECO), release 1.3's spare database (section Spare cells) with ``STATUS`` bit 4 built from its spare cells in metal alone. ``make views`` writes its hand-off views into ``build/flow/handoff_metal``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_metal``, each with a spare map ``rubicon_rot_spare_map.tsv`` that marks the spares used and what remains per region (``make metal-views``). ``make spares-views`` still writes release 1.3's views into ``handoff_spares``, ``make eco-views`` release 1.2's into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all eight sets. The figures below are those of the release run of both grades (run record "Release 1.4") unless a section names another.
 
 .. list-table::
    :header-rows: 1
@@ -16,29 +16,29 @@ In release 1.3 the delivered database of each grade is its spare database (:doc:
      - How it is written
      - What was checked on it
    * - ``rubicon_rot.gds``
-     - the spare DEF merged with the kit's cell layouts by KLayout; the SRAMs stay the kit's abstract macros
-     - sign-off ``drc`` and ``lvs`` of the spare configuration
+     - the metal DEF merged with the kit's cell layouts by KLayout; the SRAMs stay the kit's abstract macros
+     - sign-off ``drc`` and ``lvs`` of the metal configuration
    * - ``rubicon_rot.def``
-     - written by the spare stage before extraction
-     - sign-off ``placement``, ``routing``, ``grid``, ``frozen`` against the ECO layout; ``make spare-check``
+     - the edited DEF of the metal stage with the routed changed nets spliced in
+     - sign-off ``placement``, ``routing``, ``grid``, ``frozen`` against the spare layout (base layers, M6 to M9, V5 to V9); ``make metal-spare-check``, ``make metal-net-changes``
    * - ``rubicon_rot.v``
-     - the spare netlist without taps and fillers, spares and their tie cells included
-     - sign-off ``equiv`` (against the patched RTL's netlist), ``rtl``, ``gatesim``; the equivalence checker against the patched RTL (``make spares-equivalence``); the four-state and scan shift checks
+     - the metal netlist without taps and fillers, spares and their tie cells included
+     - sign-off ``equiv`` (against the netlist of the RTL with both patches), ``rtl``, ``gatesim``; the equivalence checker against that RTL (``make metal-equivalence``); the four-state and scan shift checks
    * - ``rubicon_rot.lef``
-     - abstract with pins and obstructions, from the spare database
+     - abstract with pins and obstructions, from the metal database
      - ``make lef-check`` against the DEF and ``make lef-compare`` against release 1.0's abstract
    * - ``rubicon_rot_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models, each in a session of its own corner, so that the fast view does not take the slow clock-to-output, from the spare database and its parasitics, with an SDC without driving cells and with the inputs of a gate that carry one signal timed one by one
+     - timing models, each in a session of its own corner, so that the fast view does not take the slow clock-to-output, from the spare database and its parasitics, with an SDC without driving cells and with the inputs of a gate that carry one signal timed one by one; from release 1.4 with setup and hold arcs on ``s_axis_tlast``
      - ``make liberty-check`` against flat timing of the DEF at the same corner (section Timing views)
    * - ``rubicon_rot_rcmax.spef``, ``rubicon_rot_rcmin.spef``
-     - the spare stage's extraction with the kit's rules
+     - the metal stage's extraction with the kit's rules
      - sign-off ``parasitics`` extracts its own; the kit has one set of rules, so both files hold the same extraction
    * - ``rubicon_rot_func.sdc``, ``rubicon_rot_shift.sdc``
-     - the constraints of each mode, followed by release 1.2's bound on its new crossing
+     - the constraints of each mode, followed by the bounds of release 1.2's and release 1.4's new crossings
      - sign-off ``sdc``, ``constrained``, ``exceptions`` in both modes
    * - ``rubicon_rot_spare_map.tsv``
-     - the spare stage's map of every spare and tie cell: instance, master, region, cluster, place, orientation and the tie net of each input
-     - ``make spare-check`` holds the DEF to the plan; the map is written from the same database
+     - release 1.3's map of every spare and tie cell (instance, master, region, cluster, place, orientation) with the use of each spare in the metal change, the tie nets of the spares left, and a summary of the complete clusters and spare cells left per region
+     - ``make metal-spare-check`` holds the DEF to the plan and the change's record
 
 The SRAM timing and power views of the kit are typical only, so the block carries a 10% derate on the SRAMs at every corner, and every figure that depends on the SRAMs' timing or power, leakage among them, is an estimate.
 
@@ -213,3 +213,29 @@ Release 1.3 adds spare cells to the base layers of both grades, so that a later 
      - unchanged: ``make lef-compare`` finds each grade's release 1.3 abstract equal to release 1.0's in outline and in all 145 pins with their 1,511 shapes
    * - supply grid and drop
      - M8, M9 and their vias unchanged (sign-off ``frozen``)
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS`` bit 4, "TLAST out of place", to both grades as a change of metal alone on the spare databases of release 1.3 (:doc:`specification`, section Metal-only ECO; :doc:`interface`, section TLAST out of place). Releases 1.0 to 1.3 are unchanged, and ``make signoff`` still rebuilds and signs them off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4 against release 1.3
+   * - function
+     - ``s_axis_tlast`` is read: a beat of a tile with TLAST out of place sets ``STATUS`` bit 4, which reads 0 in releases 1.0 to 1.3. Every other register and port behaves as before. The netlist is proved equal to the RTL with both patches
+   * - netlist
+     - no cell added, removed, resized or moved. 37 spares in the release 1.0 grade and 45 in the faster grade are connected to logic, the rest stay tied, open and dont_touch. The spare map of each grade names the spares used
+   * - clocks
+     - no clock driver or tree cell changed. The used spare flip-flops (8 and 10) are new sinks of existing ``clk`` and ``ring_clk`` leaves, and the unclocked register pins are the remaining spare flip-flops' clock pins
+   * - scan chains
+     - the used spare flip-flops are on chains of their own domain, each just ahead of an existing flip-flop, so chains grew by one to three flip-flops and their inversion changed (the specification, section Metal-only ECO, gives the lengths); scan patterns must be made again from the release 1.4 netlist
+   * - timing views
+     - ``s_axis_tlast`` now has setup and hold arcs against ``clk``, with the port budgets of the other pixel inputs. The other ports' paths keep their cells, and no existing net other than those that the change joined was routed again
+   * - outline, pins, power pins
+     - unchanged: ``make lef-compare`` finds each grade's release 1.4 abstract equal to release 1.0's in outline and in all 145 pins with their 1,511 shapes
+   * - layers
+     - base layers, M6 to M9 and V5 to V9 unchanged (sign-off ``frozen``); the change's wiring lies on M1 to M5 and V1 to V4

@@ -284,3 +284,108 @@ The scan tracer knows a spare flip-flop by its connections: every input on a net
 The stage's second session stops when a spare is not dont_touch, and when the unclocked register pins differ from the spare flip-flops' clock pins; ``make spares-fault`` disconnects the clock of one functional flip-flop in that session and sees it stop. ``make vt-mix`` on the spare DEF gives the shares of all cells and of the cells without spares and judges both alike: it fails when either SLVT share is over 35%, and notes an RVT share under 30%.
 
 On the spare databases of both grades the four-state check and the scan shift simulation passed, with 16 chains of the lengths and inversion of release 1.2 and 118 spare flip-flops off them, and the spare check found the farthest flip-flop 21.63 um (release 1.0's grade) and 21.65 um (faster grade) from its cluster (run record "Spare cells").
+
+Release 1.4 metal-only ECO
+--------------------------
+
+The second patch (``eco/status_tlast.patch``) changes the copy of the testbench along with the RTL, on top of release 1.2's patch. The bench's model of the ring now predicts bits 3 and 4 in every ``STATUS`` reply of every run, each with the lag window of bit 3, and the bit 4 tests share two runs with the bit 3 tests, since sign-off takes at most 12 runs: ``test=status_tlast`` runs the tests of ``test=status``, both resets at their minimum length once every complete tile is out, and the TLAST tests; ``test=status_tlast_resets`` does the same with the tests of ``test=status_resets``. ``make metal-bench`` runs the twelve runs on the patched RTL in the simulator (all pass), and the metal sign-off configurations run them in Verilator.
+
+* ``test=status_tlast`` times four sets and three clears of bit 4 at both phases of ``ring_clk``: TLAST high on 20 discarded beats (no set) and then on a TUSER beat (set), a take followed by three tiles with TLAST in place on every column (no set), TLAST missing on beat 63 of a column, TLAST early on beat 10, and TLAST on a TUSER beat that takes a commit (the flag stays set).
+* ``test=status_tlast_resets`` runs with 30% random ring traffic: TUSER beats in place of beat 63 with TLAST low (bit 3 only) and high (bits 3 and 4), a take that clears both, TLAST missing on beat 4,095 (bit 4 only), a ring reset with bit 4 set (kept, and read in the first ring access), TLAST out of place during a ring reset, a ``clk`` reset in mid-tile (cleared), and both resets from 0x001F (0x0002 afterwards).
+
+``make metal-bench-old`` runs the two new runs on release 1.3's RTL, which reads bit 4 as 0, and passes only when both fail on a ``STATUS`` reply: both fail at the first bit 4 event (``STATUS bit 4 reads 0, expected 1``). A check that expects bit 4 at 0 cannot fail there, so the tests of TLAST in place and of discarded beats share their step with a check that expects a 1, and their own part is shown by the planted faults below. Each fault was planted in a copy of the patched RTL and run with the two shared runs at 941 ps; every one fails at least one of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Planted fault
+     - ``status_tlast``
+     - ``status_tlast_resets``
+     - First error
+   * - a taken commit does not clear the flag
+     - fail
+     - fail
+     - take, then TLAST in place over three tiles: bit 4 reads 1
+   * - a take wins over a set in one beat
+     - fail
+     - pass
+     - TLAST on a TUSER beat that takes a commit: bit 4 reads 0
+   * - no clk reset of the flag, no start value
+     - fail
+     - fail
+     - first reset: bit 4 reads x
+   * - no clk reset of the flag, a start value given
+     - pass
+     - fail
+     - clk reset in mid-tile: bit 4 reads 1
+   * - a cut also sets the flag
+     - fail
+     - fail
+     - cut at beat 1 (bit 3 test): bit 4 reads 1
+   * - discarded beats count
+     - fail
+     - fail
+     - TUSER while waiting (bit 3 test): bit 4 reads 1
+   * - a TUSER beat judged by count like a fill beat
+     - fail
+     - fail
+     - cut at beat 4,095 (bit 3 test): bit 4 reads 1
+   * - TUSER beats never set it
+     - fail
+     - fail
+     - TLAST on discarded beats, then on TUSER: bit 4 reads 0
+   * - only a missing TLAST sets it
+     - fail
+     - fail
+     - TLAST early on beat 10: bit 4 reads 0
+   * - only an early TLAST sets it
+     - fail
+     - fail
+     - TLAST missing on beat 63: bit 4 reads 0
+   * - beat 4,095 not checked
+     - pass
+     - fail
+     - TLAST missing on beat 4,095: bit 4 reads 0
+   * - column off by one (i mod 64 = 0)
+     - fail
+     - fail
+     - TUSER while waiting (bit 3 test): bit 4 reads 1
+   * - column of 32 (i mod 32 = 31)
+     - fail
+     - fail
+     - TUSER while waiting (bit 3 test): bit 4 reads 1
+   * - synchronizer skipped
+     - fail
+     - fail
+     - bit 4 reads 1 at edge 2
+   * - one synchronizer stage
+     - fail
+     - fail
+     - bit 4 changed at edge 3 where the phase predicts 4
+   * - one synchronizer stage more
+     - fail
+     - fail
+     - bit 4 reads 0 at edge 4
+   * - ring_clk reset clears the synchronizer
+     - pass
+     - fail
+     - ring reset with bit 4 set: bit 4 reads 0
+   * - ring_clk reset holds the synchronizer
+     - pass
+     - fail
+     - TLAST early in ring reset: bit 4 reads 0
+   * - bits 3 and 4 swapped in the read
+     - fail
+     - fail
+     - cut at beat 1: bit 3 reads 0
+
+Measured at both periods, the first reply with the new value of bit 4 came at edge 4 when the first ``ring_clk`` edge fell within two ``clk`` periods of the accepting edge and at edge 3 otherwise, as for bit 3. The framing run drives TLAST out of place on purpose and reads no ``STATUS``, so its bit 4 prediction is never compared with a reply. The 32-point bench does not run on the patched copies, and the planted faults ran at 941 ps only.
+
+The metal database of each grade gets the project's own checks as the spare database does (``make metal-checks``): the line latency and four-state check on the twice-patched RTL, the four-state check on its synthesized netlist and on the metal netlist, and the scan shift simulation of the metal netlist with the chains traced from it, which now carry the used spare flip-flops. Three checks are its own, each seen to fail on a planted fault:
+
+* ``make metal-spare-check`` reads the stage's list of used spares, holds every other spare to the plan (tied at its level to its own cluster's tie net, outputs open, master and RVT, 708 spare cells in all), and measures the reach from every flip-flop to every cell of the nearest cluster that the change left whole against 70 um. ``make metal-spare-check-fault`` fails on a copy of the DEF with one input of an unused NAND2 left open and on a copy of the list without the first used spare.
+* ``make metal-scan-check`` finds each used spare flip-flop on a chain of its own clock domain (chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``). ``make metal-scan-fault`` fails on a copy of the netlist in which a used spare is bypassed in its chain, and on a copy of the list that gives one used flip-flop the other domain.
+* ``make metal-net-changes`` compares the spare DEF with the metal DEF net by net and writes each changed net with the pins that joined or left it and the layers of the change (``runs/metal_nets.txt`` and ``runs/fast_metal_nets.txt``). It fails on a net changed without a pin change and on changed wiring outside M1 to M5 and V1 to V4, and ``make metal-net-changes-fault`` shows it failing on a copy of the spare DEF with one wire copied to M6.
+
+``make metal-equivalence`` proves a copy of the metal netlist equal to the twice-patched RTL with the equivalence checker. In that copy the five spare flip-flops that hold the new registers take the registers' names, and each clone hands its loads to its register's QN net and is left without a load, because the checker pairs registers by name and found no partner for a clone (``INCONCLUSIVE`` on the literal netlist). Sign-off's ``equiv`` and ``rtl`` compare the literal metal netlist, clones included.
