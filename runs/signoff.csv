@@ -27,6 +27,20 @@ rubicon_rot-eco,setup_slack_ns,0.011536
 rubicon_rot-eco,synth_cells,41414
 rubicon_rot-eco,timed_endpoints,32788
 rubicon_rot-eco,wire_length_um,234481
+rubicon_rot-metal,bench_tile_cycles,12612
+rubicon_rot-metal,cell_area_um2,6730.81
+rubicon_rot-metal,core_area_um2,31371.5
+rubicon_rot-metal,die_area_um2,31371.5
+rubicon_rot-metal,excepted_endpoints,404
+rubicon_rot-metal,exceptions,30
+rubicon_rot-metal,hold_slack_ns,0.008737
+rubicon_rot-metal,max_delays_ns,15.441
+rubicon_rot-metal,period_ns,0.941
+rubicon_rot-metal,power_mw,78.57
+rubicon_rot-metal,setup_slack_ns,0.011536
+rubicon_rot-metal,synth_cells,41251
+rubicon_rot-metal,timed_endpoints,32820
+rubicon_rot-metal,wire_length_um,236006
 rubicon_rot-recovery,bench_tile_cycles,12612
 rubicon_rot-recovery,cell_area_um2,6631.6
 rubicon_rot-recovery,core_area_um2,31371.5
@@ -83,6 +97,20 @@ rubicon_rot_fast-eco,setup_slack_ns,0.011095
 rubicon_rot_fast-eco,synth_cells,40282
 rubicon_rot_fast-eco,timed_endpoints,32788
 rubicon_rot_fast-eco,wire_length_um,234415
+rubicon_rot_fast-metal,bench_tile_cycles,12612
+rubicon_rot_fast-metal,cell_area_um2,6753.27
+rubicon_rot_fast-metal,core_area_um2,31371.5
+rubicon_rot_fast-metal,die_area_um2,31371.5
+rubicon_rot_fast-metal,excepted_endpoints,404
+rubicon_rot_fast-metal,exceptions,30
+rubicon_rot_fast-metal,hold_slack_ns,0.008021
+rubicon_rot_fast-metal,max_delays_ns,15.388
+rubicon_rot_fast-metal,period_ns,0.888
+rubicon_rot_fast-metal,power_mw,83.1928
+rubicon_rot_fast-metal,setup_slack_ns,0.01105
+rubicon_rot_fast-metal,synth_cells,40283
+rubicon_rot_fast-metal,timed_endpoints,32828
+rubicon_rot_fast-metal,wire_length_um,236647
 rubicon_rot_fast-recovery,bench_tile_cycles,12612
 rubicon_rot_fast-recovery,cell_area_um2,6654.05
 rubicon_rot_fast-recovery,core_area_um2,31371.5
