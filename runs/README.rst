@@ -196,3 +196,30 @@ Each run that decided something about the layout has a record in this folder. Th
      - see record
      - 18,127 and 18,149
      - release 1.3, both grades with their ECO and spares from a clean checkout; releases 1.0, 1.1 and 1.2 rebuilt
+   * - :doc:`metal_eco`, release 1.0 grade
+     - sign-off
+     - +11.5
+     - 0
+     - +8.7 (FF)
+     - no congestion marker
+     - 0
+     - 18,127
+     - metal-only ECO: 37 spares used, no cell added or moved, 90 nets rerouted on M1 to M5; delivered in release 1.4
+   * - :doc:`metal_eco`, faster grade
+     - sign-off
+     - +11.1
+     - 0
+     - +8.0 (FF)
+     - no congestion marker
+     - 0
+     - 18,149
+     - metal-only ECO: 45 spares used, no cell added or moved, 103 nets rerouted on M1 to M5; delivered in release 1.4
+   * - :doc:`release_1_4`
+     - release sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 18,127 and 18,149
+     - release 1.4, both grades with their ECO, spares and metal change from a clean checkout; releases 1.0 to 1.3 rebuilt

@@ -40,6 +40,48 @@ Runs that decided something
 
 The eight runs are the ones whose outcome changed the script; runs that only repeated a result are not listed.
 
+Sign-off
+--------
+
+The first sign-off of both metal databases failed ``design``: ``bench/runs: 14 runs (at most 12)``, since the bit 4 tests had two runs of their own. Every item that finished before the runs were stopped passed, ``frozen`` (base layers, clock tree except the used flip-flops, pins, pin order, outline, M6 to M9, V5 to V9), ``slack``, ``crossings``, ``equiv``, ``lvs``, ``drc`` and ``gatesim`` among them. The bit 4 tests now share two runs with the bit 3 tests, with both resets between them, and the bench keeps 12 runs. The rows of both configurations were then recorded with ``--record`` in full runs that ended in SIGNOFF PASS (29 items passed each):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off, recording run
+     - Release 1.0 grade
+     - Faster grade
+   * - setup WNS at SS, spare database / metal
+     - +11.5 / +11.5 ps
+     - +11.1 / +11.1 ps
+   * - hold WNS at FF, spare database / metal
+     - +8.7 / +8.7 ps
+     - +7.7 / +8.0 ps
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted (bound)
+     - 90 (95)
+     - 103 (108)
+   * - leakage at TT, spare database / metal
+     - 1.0613 / 1.0613 mW
+     - 1.0593 / 1.0593 mW
+   * - power at TT
+     - 78.57 mW (78.55)
+     - 83.19 mW (83.17)
+   * - static IR drop
+     - 0.78%
+     - 0.83%
+   * - ``clk`` skew at SS / TT / FF (``make clock-report``)
+     - 25.5 / 20.0 / 19.2 ps, unchanged
+     - 24.4 / 23.9 / 24.5 ps (24.3 / 23.8 / 24.5)
+   * - DRC markers judged
+     - 0
+     - 0
+
+The slack of the new paths in sign-off's tables of both modes and all corners is in the release record (``scripts/metal_paths.py``).
+
 Result
 ------
 
