@@ -288,7 +288,7 @@ On the spare databases of both grades the four-state check and the scan shift si
 Release 1.4 metal-only ECO
 --------------------------
 
-The second patch (``eco/status_tlast.patch``) changes the copy of the testbench along with the RTL, on top of release 1.2's patch. The bench's model of the ring now predicts bits 3 and 4 in every ``STATUS`` reply of every run, each with the lag window of bit 3, and the bit 4 tests share two runs with the bit 3 tests, since sign-off takes at most 12 runs: ``test=status_tlast`` runs the tests of ``test=status``, both resets at their minimum length once every complete tile is out, and the TLAST tests; ``test=status_tlast_resets`` does the same with the tests of ``test=status_resets``. ``make metal-bench`` runs the twelve runs on the patched RTL in the simulator (all pass), and the metal sign-off configurations run them in Verilator.
+The second patch (``eco/status_tlast.patch``) changes the copy of the testbench along with the RTL, on top of release 1.2's patch. The Python reference model computes pixels only and has no ``STATUS``, so the model of bits 3 and 4 is the bench's model of the ring. The bench's model of the ring now predicts bits 3 and 4 in every ``STATUS`` reply of every run, each with the lag window of bit 3, and the bit 4 tests share two runs with the bit 3 tests, since sign-off takes at most 12 runs: ``test=status_tlast`` runs the tests of ``test=status``, both resets at their minimum length once every complete tile is out, and the TLAST tests; ``test=status_tlast_resets`` does the same with the tests of ``test=status_resets``. ``make metal-bench`` runs the twelve runs on the patched RTL in the simulator (all pass), and the metal sign-off configurations run them in Verilator.
 
 * ``test=status_tlast`` times four sets and three clears of bit 4 at both phases of ``ring_clk``: TLAST high on 20 discarded beats (no set) and then on a TUSER beat (set), a take followed by three tiles with TLAST in place on every column (no set), TLAST missing on beat 63 of a column, TLAST early on beat 10, and TLAST on a TUSER beat that takes a commit (the flag stays set).
 * ``test=status_tlast_resets`` runs with 30% random ring traffic: TUSER beats in place of beat 63 with TLAST low (bit 3 only) and high (bits 3 and 4), a take that clears both, TLAST missing on beat 4,095 (bit 4 only), a ring reset with bit 4 set (kept, and read in the first ring access), TLAST out of place during a ring reset, a ``clk`` reset in mid-tile (cleared), and both resets from 0x001F (0x0002 afterwards).
