@@ -39,7 +39,7 @@ def main():
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
         statements[match.group(2)] = pins
     for row in csv.DictReader(open(used_file), delimiter="\t"):
-        if not row["role"].startswith("clone_"):
+        if not row["role"].startswith("clone_") or not row["master"].startswith("SDF"):
             continue
         pins = statements[row["instance"]]
         originals = [name for name, other in statements.items()
