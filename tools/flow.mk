@@ -3,13 +3,16 @@ TOP ?= rubicon_rot
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= $(if $(GRADE),design_$(GRADE).json,design.json)
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 else
 RTL_FILES := rtl/rot_pkg.sv $(filter-out rtl/rot_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 RTL_INCLUDES := $(wildcard rtl/*.svh)
-SETTINGS := flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
+SETTINGS := flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) $(if $(filter lp_fast,$(GRADE)),flow/grade_fast.tcl flow/grade_lp.tcl)
+# the low-power base's stages also read the bounds of its two status flags
+FUNC_SDC := constraints/func.sdc $(if $(filter lp%,$(GRADE)),constraints/eco_status.sdc constraints/status_tlast.sdc)
 
 SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -54,26 +57,26 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	$(LAYPNR) flow/floorplan.tcl > $(FLOW_LOGS)/floorplan.log 2>&1 || { tail -30 $(FLOW_LOGS)/floorplan.log; exit 1; }
 
 $(FLOW_DIR)/pdn.sha: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/floorplan.odb constraints/func.sdc $(SETTINGS) flow/pdn.tcl)
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/floorplan.odb $(FUNC_SDC) $(SETTINGS) flow/pdn.tcl)
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
 	$(LAYPNR) flow/pdn.tcl > $(FLOW_LOGS)/pdn.log 2>&1 || { tail -30 $(FLOW_LOGS)/pdn.log; exit 1; }
 
 $(FLOW_DIR)/place_global.sha: $(FLOW_DIR)/pdn.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/pdn.odb constraints/func.sdc $(SETTINGS) flow/place_global.tcl)
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/pdn.odb $(FUNC_SDC) $(SETTINGS) flow/place_global.tcl)
 
 $(FLOW_DIR)/place_global.odb: $(FLOW_DIR)/place_global.sha
 	$(LAYPNR) flow/place_global.tcl > $(FLOW_LOGS)/place_global.log 2>&1 || { tail -30 $(FLOW_LOGS)/place_global.log; exit 1; }
 	@! grep -E "STA-036[0-9]|not found" $(FLOW_LOGS)/place_global.log || { echo "place_global: a constraint matches nothing"; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/scan_stitch.sha: $(FLOW_DIR)/place_global.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/place_global.odb $(SETTINGS) flow/scan_stitch.tcl)
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/place_global.odb $(FUNC_SDC) $(SETTINGS) flow/scan_stitch.tcl)
 
 $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/scan_stitch.sha
 	$(LAYPNR) flow/scan_stitch.tcl > $(FLOW_LOGS)/scan_stitch.log 2>&1 || { tail -30 $(FLOW_LOGS)/scan_stitch.log; exit 1; }
 
 $(FLOW_DIR)/place_detail.sha: $(FLOW_DIR)/scan_stitch.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/scan_stitch.odb constraints/func.sdc $(SETTINGS) flow/place_detail.tcl)
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/scan_stitch.odb $(FUNC_SDC) $(SETTINGS) flow/place_detail.tcl)
 
 $(FLOW_DIR)/place_detail.odb: $(FLOW_DIR)/place_detail.sha
 	$(LAYPNR) flow/place_detail.tcl > $(FLOW_LOGS)/place_detail.log 2>&1 || { tail -30 $(FLOW_LOGS)/place_detail.log; exit 1; }

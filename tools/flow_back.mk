@@ -9,7 +9,7 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_OUT ?= build/signoff/rubicon_rot
 
 BACK_LAYPNR := FLOW_DIR=$(FLOW_DIR) laypnr -threads $(BACK_THREADS) -no_splash -exit
-BACK_COMMON := constraints/func.sdc $(SETTINGS) flow/corners.tcl
+BACK_COMMON := $(FUNC_SDC) $(SETTINGS) flow/corners.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: cts route_global route_detail eco final gds views signoff-full signoff-recovery vt-mix clock-report back-faults vt-mix-fault clock-report-fault
@@ -344,8 +344,11 @@ spares: $(FLOW_DIR)/spares.odb
 spares-gds: $(FLOW_DIR)/spares.gds
 
 # placement and tie routing with func timing, then shift timing in a session of its own
-$(FLOW_DIR)/spares.sha: $(FLOW_DIR)/eco_status.odb FORCE
-	$(call stamp,$@,laypnr,$(FLOW_DIR)/eco_status.odb $(FLOW_DIR)/eco_status.spef $(BACK_COMMON) constraints/shift.sdc constraints/eco_status.sdc flow/spares.tcl)
+# the low-power base takes its spares on its recovered database
+SPARES_FROM := $(if $(filter lp%,$(GRADE)),recover,eco_status)
+
+$(FLOW_DIR)/spares.sha: $(FLOW_DIR)/$(SPARES_FROM).odb FORCE
+	$(call stamp,$@,laypnr,$(FLOW_DIR)/$(SPARES_FROM).odb $(FLOW_DIR)/$(SPARES_FROM).spef $(BACK_COMMON) constraints/shift.sdc constraints/eco_status.sdc flow/spares.tcl)
 
 $(FLOW_DIR)/spares.odb: $(FLOW_DIR)/spares.sha
 	@mkdir -p $(FLOW_LOGS)
