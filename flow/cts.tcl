@@ -6,7 +6,9 @@ file mkdir $report_dir
 
 read_corners {SS FF}
 read_db $flow_dir/place_detail.odb
-read_sdc constraints/func.sdc
+foreach sdc $func_sdc {
+  read_sdc $sdc
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,13 +19,24 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # the macros' 50 ps input hold is met by skew, so their clock pins are taken off the tree here and hung on an
 # earlier branch than their own registers once the tree is built
+# where a macro is clocked through a gate of its own, the gate's clock pin is hung in its place
 set block [ord::get_db_block]
 set sram_pins [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   set buffer [lindex [split [$inst getName] .] 0]
-  dict lappend sram_pins $buffer [$inst findITerm clk]
-  [$inst findITerm clk] disconnect
+  set pin [$inst findITerm clk]
+  foreach iterm [[$pin getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+      set pin [$driver findITerm CLK]
+      if {[info exists sram_gate_cell]} {
+        $driver swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+      }
+    }
+  }
+  dict lappend sram_pins $buffer $pin
+  $pin disconnect
 }
 
 # clock tree
@@ -51,8 +64,12 @@ foreach clock {clk ring_clk} {
 # of the buffer's registers, which puts them 30 to 55 ps ahead of those registers with a sharp edge
 # only the ungated part of the tree is searched, since the capture registers sit behind a clock gate that must not
 # stop the SRAMs
-set sram_clock_buffer BUFx12_ASAP7_75t_R
-set sram_clock_levels 3
+if {![info exists sram_clock_buffer]} {
+  set sram_clock_buffer BUFx12_ASAP7_75t_R
+}
+if {![info exists sram_clock_levels]} {
+  set sram_clock_levels 3
+}
 
 proc parent_net {net} {
   foreach iterm [$net getITerms] {
@@ -102,22 +119,34 @@ dict for {buffer pins} $sram_pins {
   set ys {}
   foreach pin $pins {
     $pin connect [$block findNet $branch]
-    lappend names "[[$pin getInst] getName]/clk"
+    lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
     lassign [$pin getAvgXY] found x y
     lappend xs $x
     lappend ys $y
   }
   set location [list [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]] \
     [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $names] -location $location \
-    -buffer_name ${buffer}_sram_clkbuf -net_name ${buffer}_sram_clk
+  if {[info exists sram_clock_buffer_at] && $sram_clock_buffer_at eq "driver"} {
+    foreach iterm [[$block findNet $branch] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+  }
+  if {$sram_clock_buffer ne ""} {
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $names] -location $location \
+      -buffer_name ${buffer}_sram_clkbuf -net_name ${buffer}_sram_clk
+  }
   puts "$buffer: SRAM clocks on $branch, above [dict get $votes $branch] of its registers"
 }
 detailed_placement
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+foreach sdc $func_sdc {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # repair against the tree

@@ -7,7 +7,9 @@ file mkdir $report_dir
 read_corners {SS TT FF}
 read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+foreach sdc $func_sdc {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # fill

@@ -4,7 +4,9 @@ set flow_dir $::env(FLOW_DIR)
 foreach lib $slow_libs { read_liberty $lib }
 read_liberty $macro_lib
 read_db $flow_dir/floorplan.odb
-read_sdc constraints/func.sdc
+foreach sdc $func_sdc {
+  read_sdc $sdc
+}
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

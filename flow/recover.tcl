@@ -35,11 +35,13 @@ proc margins_met {} {
   expr {[setup_slack] >= $setup_margin && [hold_slack] >= $hold_margin && [limit_violations] <= $start_limits}
 }
 
-proc read_timing {db spef sdc} {
+proc read_timing {db spef sdc_files} {
   read_corners {SS FF}
   read_db $db
   set ::clock_tree_built 1
-  read_sdc $sdc
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
@@ -76,7 +78,7 @@ proc set_master {name master} {
 
 switch $step {
   swap {
-    read_timing $start_dir/final.odb $start_dir/final.spef constraints/func.sdc
+    read_timing $start_dir/final.odb $start_dir/final.spef $func_sdc
     set block [ord::get_db_block]
     set db [ord::get_db]
     set start_limits [limit_violations]
@@ -259,7 +261,7 @@ switch $step {
 
   shift {
     # shift mode on its own, since a session keeps the constraints of one mode
-    read_timing $flow_dir/recover_func.odb $start_dir/final.spef constraints/shift.sdc
+    read_timing $flow_dir/recover_func.odb $start_dir/final.spef $shift_sdc
     set swaps [read_swaps $report_dir/swaps_func.txt]
     set start_limits 0
     set taken_back {}
@@ -310,7 +312,7 @@ switch $step {
   }
 
   report {
-    read_timing $flow_dir/recover.odb $flow_dir/recover.spef constraints/func.sdc
+    read_timing $flow_dir/recover.odb $flow_dir/recover.spef $func_sdc
     set block [ord::get_db_block]
     set swaps [read_swaps $report_dir/swaps.txt]
     set start_limits 0
@@ -414,7 +416,7 @@ switch $step {
   correlate {
     # the start layout's slack at each endpoint as this stage reads it, setup at SS and hold at FF, to be set
     # against sign-off's own table of the same layout
-    read_timing $start_dir/final.odb $start_dir/final.spef constraints/func.sdc
+    read_timing $start_dir/final.odb $start_dir/final.spef $func_sdc
     set out [open $report_dir/stage_slack.tsv w]
     foreach {check delay scene limit} {setup max SS 300.0 hold min FF 100.0} {
       set paths [find_timing_paths -path_delay $delay -scenes $scene -slack_max $limit -group_path_count 100000 \

@@ -4,7 +4,9 @@ set flow_dir $::env(FLOW_DIR)
 foreach lib $slow_libs { read_liberty $lib }
 read_liberty $macro_lib
 read_db $flow_dir/place_global.odb
-read_sdc constraints/func.sdc
+foreach sdc $func_sdc {
+  read_sdc $sdc
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 

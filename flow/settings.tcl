@@ -1,6 +1,10 @@
 # clk period in ps, release 1.0's grade
 set clk_period 941
 
+# functional constraints of the stages; the low-power base adds the bounds of its two status flags
+set func_sdc {constraints/func.sdc}
+set shift_sdc {constraints/shift.sdc}
+
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -8,6 +8,11 @@ set step [expr {[info exists ::env(SPARES_STEP)] ? $::env(SPARES_STEP) : "place"
 # the plan's bound, in um, on the distance from a flip-flop to every cell of its nearest complete cluster
 set reach 25.0
 
+# start database: release 1.2's ECO database, or another stage's where the settings name it
+set start [expr {[info exists spares_from] ? $spares_from : "eco_status"}]
+set start_sdc [expr {$start eq "eco_status" ? {constraints/eco_status.sdc} : {}}]
+set io_rows [expr {[info exists spares_io_rows] ? $spares_io_rows : 5}]
+
 proc read_timing {db spef sdc_files} {
   read_corners {SS FF}
   read_db $db
@@ -32,7 +37,7 @@ proc check_slack {mode} {
 
 # shift mode in a session of its own, since a session keeps the constraints of one mode
 if {$step eq "shift"} {
-  read_timing $flow_dir/spares.odb $flow_dir/spares.spef {constraints/shift.sdc constraints/eco_status.sdc}
+  read_timing $flow_dir/spares.odb $flow_dir/spares.spef [concat $shift_sdc $start_sdc]
   report_corner_slack $report_dir/shift.rpt {SS FF}
   check_slack shift
 
@@ -106,7 +111,7 @@ if {$step eq "shift"} {
   exit
 }
 
-read_timing $flow_dir/eco_status.odb $flow_dir/eco_status.spef {constraints/func.sdc constraints/eco_status.sdc}
+read_timing $flow_dir/$start.odb $flow_dir/$start.spef [concat $func_sdc $start_sdc]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_corner_slack $report_dir/before.rpt {SS FF}
@@ -226,11 +231,12 @@ foreach strip $strips {
     set io_column [lsearch -exact $io_counts [tcl::mathfunc::max {*}$io_counts]]
     for {set column 0} {$column < $columns} {incr column} {
       set region [expr {$column == $io_column ? "io" : "engine"}]
+      set rows [expr {$column == $io_column ? $io_rows : $rows_middle}]
       set column_left [expr {$left + $column * $width / $columns}]
       set column_right [expr {$left + ($column + 1) * $width / $columns}]
-      for {set row 0} {$row < $rows_middle} {incr row} {
+      for {set row 0} {$row < $rows} {incr row} {
         lappend points [list $region [expr {($column_left + $column_right) / 2}] \
-          [expr {[$core yMin] + ($row + 0.5) * ($core_top - [$core yMin]) / $rows_middle}]]
+          [expr {[$core yMin] + ($row + 0.5) * ($core_top - [$core yMin]) / $rows}]]
       }
     }
     continue
@@ -259,8 +265,9 @@ foreach point $points {
   dict incr region_count [lindex $point 0]
 }
 puts "spares: clusters per region: $region_count"
-if {[llength $points] != 59} {
-  error "spares: [llength $points] clusters, 59 planned"
+set planned [expr {59 + $io_rows - $rows_middle}]
+if {[llength $points] != $planned} {
+  error "spares: [llength $points] clusters, $planned planned"
 }
 
 # mix of one cluster: type, master, count and the tie level of every input
