@@ -384,7 +384,7 @@ Measured at both periods, the first reply with the new value of bit 4 came at ed
 
 The metal database of each grade gets the project's own checks as the spare database does (``make metal-checks``): the line latency and four-state check on the twice-patched RTL, the four-state check on its synthesized netlist and on the metal netlist, and the scan shift simulation of the metal netlist with the chains traced from it, which now carry the used spare flip-flops. Three checks are its own, each seen to fail on a planted fault:
 
-* ``make metal-spare-check`` reads the stage's list of used spares, holds every other spare to the plan (tied at its level to its own cluster's tie net, outputs open, master and RVT, 708 spare cells in all), and measures the reach from every flip-flop to every cell of the nearest cluster that the change left whole against 70 um. ``make metal-spare-check-fault`` fails on a copy of the DEF with one input of an unused NAND2 left open and on a copy of the list without the first used spare.
+* ``make metal-spare-check`` reads the stage's list of used spares, holds every other spare to the plan (tied at its level to its own cluster's tie net, outputs open, master and RVT, 708 spare cells in all), and measures the reach from every flip-flop to every cell of the nearest cluster that the change left whole against the plan's 25 um (specification, section Metal-only ECO), which both metal databases miss. The fault target judges its planted faults with the reach left out. ``make metal-spare-check-fault`` fails on a copy of the DEF with one input of an unused NAND2 left open and on a copy of the list without the first used spare.
 * ``make metal-scan-check`` finds each used spare flip-flop on a chain of its own clock domain (chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``). ``make metal-scan-fault`` fails on a copy of the netlist in which a used spare is bypassed in its chain, and on a copy of the list that gives one used flip-flop the other domain.
 * ``make metal-net-changes`` compares the spare DEF with the metal DEF net by net and writes each changed net with the pins that joined or left it and the layers of the change (``runs/metal_nets.txt`` and ``runs/fast_metal_nets.txt``). It fails on a net changed without a pin change and on changed wiring outside M1 to M5 and V1 to V4, and ``make metal-net-changes-fault`` shows it failing on a copy of the spare DEF with one wire copied to M6.
 

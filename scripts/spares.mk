@@ -70,9 +70,14 @@ METAL_DEF ?= $(FLOW_DIR)/metal_eco.def
 METAL_USED ?= $(FLOW_DIR)/reports/metal_eco/used.tsv
 METAL_SPARE_DIR ?= $(FLOW_DIR)/metal_spare_check
 # reach of the clusters that the change leaves whole, um, Manhattan and centre to centre
-METAL_SPARE_DISTANCE ?= 70
+# a second change needs its spares as near as the first did, so the bound is the plan's own reach
+METAL_SPARE_DISTANCE ?= $(SPARE_DISTANCE)
 
 METAL_SPARE_CHECK = $(SPARE_CHECK) --distance-after $(METAL_SPARE_DISTANCE)
+
+# the planted faults below are of ties and of the used list, so their runs leave the reach out with a bound that
+# takes in the whole die
+METAL_SPARE_FAULT_CHECK = $(SPARE_CHECK) --distance-after 500
 
 metal-spare-check:
 	$(METAL_SPARE_CHECK) --used $(METAL_USED) $(METAL_DEF)
@@ -82,18 +87,18 @@ metal-spare-check:
 metal-spare-check-fault:
 	@test -f $(METAL_DEF) -a -f $(METAL_USED) || { echo "FAIL metal-spare-check-fault: no $(METAL_DEF) or $(METAL_USED)"; exit 1; }
 	@mkdir -p $(METAL_SPARE_DIR)
-	@$(METAL_SPARE_CHECK) --used $(METAL_USED) $(METAL_DEF) > $(METAL_SPARE_DIR)/good.log 2>&1 \
+	@$(METAL_SPARE_FAULT_CHECK) --used $(METAL_USED) $(METAL_DEF) > $(METAL_SPARE_DIR)/good.log 2>&1 \
 	  || { grep -m 5 '^FAIL' $(METAL_SPARE_DIR)/good.log; echo "FAIL metal-spare-check-fault: the check fails on $(METAL_DEF)"; exit 1; }
 	@sed -n 's/^ *- \(spare_[a-z0-9_]*_[0-9][0-9]*\)_tiehi .*/\1/p' $(METAL_DEF) | grep -v -x -F -f <(cut -f 3 $(METAL_USED)) \
 	  | head -n 1 > $(METAL_SPARE_DIR)/fault_cluster.txt
 	@test -s $(METAL_SPARE_DIR)/fault_cluster.txt || { echo "FAIL metal-spare-check-fault: no unused cluster in $(METAL_DEF)"; exit 1; }
 	@CLUSTER=$$(cat $(METAL_SPARE_DIR)/fault_cluster.txt) perl -pe '$$n += s/ \( \Q$$ENV{CLUSTER}\E_nand2 B \)//; END { $$n == 1 or die "no input B of the nand2\n" }' \
 	  $(METAL_DEF) > $(METAL_SPARE_DIR)/open_input.def
-	@! $(METAL_SPARE_CHECK) --used $(METAL_USED) $(METAL_SPARE_DIR)/open_input.def > $(METAL_SPARE_DIR)/open_input.log 2>&1
+	@! $(METAL_SPARE_FAULT_CHECK) --used $(METAL_USED) $(METAL_SPARE_DIR)/open_input.def > $(METAL_SPARE_DIR)/open_input.log 2>&1
 	@grep -m 1 "^FAIL: $$(cat $(METAL_SPARE_DIR)/fault_cluster.txt)_nand2 is named as a spare, but its input B is on no net" \
 	  $(METAL_SPARE_DIR)/open_input.log
 	@sed 2d $(METAL_USED) > $(METAL_SPARE_DIR)/used_short.tsv
-	@! $(METAL_SPARE_CHECK) --used $(METAL_SPARE_DIR)/used_short.tsv $(METAL_DEF) > $(METAL_SPARE_DIR)/used_short.log 2>&1
+	@! $(METAL_SPARE_FAULT_CHECK) --used $(METAL_SPARE_DIR)/used_short.tsv $(METAL_DEF) > $(METAL_SPARE_DIR)/used_short.log 2>&1
 	@grep -m 1 -E "^FAIL: $$(sed -n '2s/\t.*//p' $(METAL_USED)) is named as a spare, but its (input \w+ is on net \S+, which is not driven by tie cells alone|output \w+ drives)" \
 	  $(METAL_SPARE_DIR)/used_short.log
 	@echo "PASS metal-spare-check-fault: fails with one unused spare input left open and with one used spare not listed"
