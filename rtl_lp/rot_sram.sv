@@ -25,6 +25,12 @@ module rot_sram (
     .gclk        (ram_clk)
   );
 
+  // the macro's clock runs in exactly the cycles in which it is accessed, and in every cycle of a reset or of shift
+  // the clock of a cycle is high until the falling edge of clk, and the gate latched its enable before the rising
+  // edge, which the previous falling edge still sees, since the enable changes only at rising edges
+  clock_on_access: assert property (@(negedge clk) disable iff ($isunknown({rst, scan_en}))
+    ram_clk == $past(enable | rst | scan_en));
+
   fakeram_256x128 u_ram (
     .clk     (ram_clk),
     .ce_in   (enable),
