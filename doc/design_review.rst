@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13, a review of the signed-off layout added cases 14 to 20, and the review of the plan changed for release 1.2 (section Tile cut short of the specification), by one reviewer who saw only the requirements and the changed plan, added cases 21 to 29. The review of the plan changed for release 1.3 (section Spare cells of the specification), again by one reviewer with only the requirements and the changed plan, added cases 30 to 38. The review of the plan changed for release 1.4 (section Metal-only ECO of the specification and section TLAST out of place of the interface document), by one reviewer with only the requirements and the changed plan, added cases 39 to 50; where a finding was no fault of the plan, the fix column says so and names what shows it. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case and then fixed in the plan. A later review of the plan added cases 12 and 13, a review of the signed-off layout added cases 14 to 20, and the review of the plan changed for release 1.2 (section Tile cut short of the specification), by one reviewer who saw only the requirements and the changed plan, added cases 21 to 29. The review of the plan changed for release 1.3 (section Spare cells of the specification), again by one reviewer with only the requirements and the changed plan, added cases 30 to 38. The review of the plan changed for release 1.4 (section Metal-only ECO of the specification and section TLAST out of place of the interface document), by one reviewer with only the requirements and the changed plan, added cases 39 to 50; where a finding was no fault of the plan, the fix column says so and names what shows it. The review of the plan changed for release 2.0 (section Low-power base of the specification), by one reviewer with only the requirements and the changed plan, added cases 51 to 58. The last column names the test or run that covers each one; the bench runs are those of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The bench tests are listed in the verification notes with their runs, and sign-off's mutants and coverage run on the patched RTL. The minimum input delay is the port budget of 0 ps at the clock's mean arrival in the limits, timed at every corner.
      - Metal sign-off ``bench``, ``coverage``, ``mutants`` and ``constrained``; ``make metal-bench-old``.
+   * - 51
+     - An edge check that skips reset and shift cannot see a gate that stops in reset, and mutants of the gate's test enable, of ``~scan_en`` in its enable and of ``~scan_en`` in the chip enable pass every test, since the bench never raises ``scan_en``.
+     - serious
+     - The check is an assertion in ``rot_sram`` that expects an edge in every cycle of a reset or of shift as well as at every access. Shift is still not simulated, since the bench never raises ``scan_en``; sign-off sets aside a mutant that shows only when a clock gate's test pin rises while ``[[inserted]]`` holds ``scan_en`` at 0, and the mutant of ``~scan_en`` in the gate's enable changes nothing, because the test pin opens the gate.
+     - ``make lp-bench-fault`` (gate open in every cycle, gate on writes only, gate closed in reset); sign-off ``mutants`` of the base.
+   * - 52
+     - The 4 mW a macro that sign-off adds is booked as a fixed power, although it is the statement of work's figure for one access a cycle, so the prediction is not the power of the design, and the goals would pass a gate shared by two SRAMs.
+     - moderate
+     - The plan states that sign-off adds that figure to every SRAM as a constant, which gating cannot change, and keeps it apart. The run record compares the SRAM pins' own share and the pulses a cycle that the workload gave with the prediction, besides the total.
+     - Sign-off ``power`` of the base; run record of the base (breakdown from ``power/instances.tsv``, gate output activity).
+   * - 53
+     - Ten rows of clusters in the I/O column do not restore the 25 um reach after a change of release 1.4's size near the input unit, since the hole is where the change is.
+     - moderate
+     - The plan no longer claims it. The base is held to the 25 um reach as built, and whether a second change keeps it is stated as not shown, since no change was made on the base.
+     - ``make spare-check`` on the base (64 clusters, 768 cells, 25 um); listed as a weakness in the README.
+   * - 54
+     - In the first cycle of a ``clk`` reset the port registers still hold their values, so the macro can still read or write at the reset's first edge, which the plan denied.
+     - minor
+     - The plan states it. The assertion expects an edge in every reset cycle and does not judge the chip enable there.
+     - Assertion ``clock_on_access`` in the runs with ``clk`` resets (``clk_reset``, ``both_resets``, ``status_tlast_resets``).
+   * - 55
+     - The SRAM hold plan is reported at SS only, although the lead shrinks at FF where the 50 ps hold does not, and the chosen tree leaves hold buffers on SRAM nets.
+     - minor
+     - The plan names the fast corner as the one that decides, and states the buffers (8 and 9 write-data nets) and that the routed layout was not timed without them.
+     - ``make clock-report`` of the base at SS, TT and FF (lead per corner); sign-off ``slack`` and ``corners`` at FF.
+   * - 56
+     - The enable's budget leaves out the gate's own delay, and no trial was made in the faster grade.
+     - minor
+     - The plan gives the gate's clock pin as ahead by the lead plus the gate's delay. The faster grade's base was laid out with the same arrangement (skew 18.7 ps and lead 95.4 ps at SS after routing).
+     - Sign-off ``slack`` of both grades of the base; ``make clock-report GRADE=lp_fast``.
+   * - 57
+     - The spare counts of the plan (708 cells, 118 tie nets and spare clock pins, 59 clusters) are not restated for the base, and the clusters left by release 1.4's change do not follow from the clusters used that the plan gave (10 and 15).
+     - minor
+     - The plan gives the base's 64 clusters, 768 cells, 128 tie nets and 128 spare clock pins, and names one column of the middle strip the I/O column by rule. The clusters used by release 1.4's change were 9 and 13, not 10 and 15, which leaves the 50 and 46 complete clusters that the check measured.
+     - Spare stage of the base (128 unclocked pins, all spare clock pins); ``make spare-check`` with 64 clusters and 768 cells; ``reports/metal_eco/used.tsv``.
+   * - 58
+     - The power text speaks of edges where it counts pulses, gives no source for release 1.4's total, presents a steady-state rate as the workload's, and ignores the shorter output at margins 0 and 8.
+     - minor
+     - The text counts pulses, gives release 1.4's measured totals, calls the steady state an upper bound and names both output counts.
+     - Run record of the base (pulses a cycle of the workload against 1.172).

@@ -548,7 +548,7 @@ Each used spare flip-flop, clones included, takes the clock leaf of the nearest 
 Spares used
 ~~~~~~~~~~~
 
-Each gate goes to the nearest free spare of its kind, measured from the mean place of its inputs' drivers, in the order of the table, so each grade's layout decides its own spares. In both grades the change takes one cluster beside the input unit's registers (``spare_north_3``) and its neighbours for the beat check, clusters next to the controller for the flag and the synchronizer, and clusters near ``ring_out_data[4]`` for the read. The release 1.0 grade uses 37 spares in 10 clusters: the 5 flip-flops and 29 gates and 3 clones (``count[0]``, ``count[1]`` and ``word[19]``), and joins 90 nets. The faster grade uses 45 spares in 15 clusters: the 34 cells, 5 clones (``count[2]``, ``count[3]``, ``beat_tuser``, ``beat_valid`` and ``word_valid``) and 6 inverters on copies or clones, and joins 103 nets. Every other spare stays tied, open and dont_touch, and only the used spares and the tie nets of their clusters lose dont_touch. The spare map of each grade's hand-off marks the used spares and what remains per region. The change leaves 50 complete clusters of 59 in the release 1.0 grade and 46 in the faster grade, none in the I/O column but one. Measured from the clusters that the change leaves whole, the farthest flip-flop lies 45.2 um (release 1.0 grade) and 69.0 um (faster grade) away, so the bound on reach after the change is 70 um, against 25 um before it; ``make metal-spare-check`` holds the unused spares to the plan and the reach to that bound. A later change near the input unit and the controller takes its spares from farther away.
+Each gate goes to the nearest free spare of its kind, measured from the mean place of its inputs' drivers, in the order of the table, so each grade's layout decides its own spares. In both grades the change takes one cluster beside the input unit's registers (``spare_north_3``) and its neighbours for the beat check, clusters next to the controller for the flag and the synchronizer, and clusters near ``ring_out_data[4]`` for the read. The release 1.0 grade uses 37 spares in 9 clusters: the 5 flip-flops and 29 gates and 3 clones (``count[0]``, ``count[1]`` and ``word[19]``), and joins 90 nets. The faster grade uses 45 spares in 13 clusters: the 34 cells, 5 clones (``count[2]``, ``count[3]``, ``beat_tuser``, ``beat_valid`` and ``word_valid``) and 6 inverters on copies or clones, and joins 103 nets. Every other spare stays tied, open and dont_touch, and only the used spares and the tie nets of their clusters lose dont_touch. The spare map of each grade's hand-off marks the used spares and what remains per region. The change leaves 50 complete clusters of 59 in the release 1.0 grade and 46 in the faster grade, none in the I/O column but one. A second change needs its spares as near as the first did, so ``make metal-spare-check`` holds the unused spares to the plan and the reach of the clusters that the change leaves whole to the plan's own 25 um. Both metal databases miss that bound. Their farthest flip-flop lies 45.2 um (release 1.0 grade) and 69.0 um (faster grade) from a complete cluster, and 1,076 and 1,786 flip-flops lie beyond 25 um (the farthest are ``u_in_pack.count[8]`` and ``u_result_west.stage[1][11]``), so a later change near them takes its spares from farther away. The low-power base gives the I/O column twice as many clusters for this reason (section Low-power base).
 
 Wiring and bounds
 ~~~~~~~~~~~~~~~~~
@@ -563,3 +563,150 @@ Releases 1.0 to 1.3 stay as they are. The RTL and bench change is a second patch
 The change is one stage of the flow (``flow/metal_eco.tcl``, ``make metal-eco``), the same script for both grades, on the grade's spare database and parasitics, in four sessions: the connections, the routing of the changed nets with every other wire held, the splice, and the finish, which puts dont_touch back on every unused spare, extracts, and times func mode at SS and FF. A last session times shift mode. The stage stops on negative slack, on a router violation, and on any changed net that was wired above M5. It writes its database, DEF, netlist, parasitics and records (``reports/metal_eco``: used spares, taps, copies, chains, slack of the new paths), ``make metal-eco-gds`` merges its GDS, ``make views`` writes the hand-off views of the metal database into ``handoff_metal`` of the grade's build folder, and ``make metal-vt-mix`` its Vt mix.
 
 Each grade's metal database has its own sign-off configuration (``signoff/rubicon_rot_metal.toml`` and ``signoff/rubicon_rot_fast_metal.toml``) with the grade's limits, which holds base layers, clock tree, pins, pin order, outline and the layers M6 to M9 with V5 to V9 frozen against the spare database, except for the used spare flip-flops, which become sinks of the clock tree. Its goals are no cell added, removed, resized or moved, the bound on nets rerouted, and the grade's recovery bound on leakage at TT. ``s_axis_tlast`` is no longer an unread input, and the new crossing is a synchroniser named by the flag's and the first stage's output nets. In release 1.4 the metal database is the delivered one of each grade.
+
+Low-power base (release 2.0)
+----------------------------
+
+Release 2.0 is a new base of both grades. Its function is release 1.4's, with ``STATUS`` bits 3 and 4, written as plain RTL, and each SRAM is clocked only in the cycles in which it is accessed. The SRAM clock pins take 22.9 mW of release 1.4's 78.57 mW at TT (941 ps), since every macro sees every ``clk`` edge while the buffers need about 1.2 accesses a cycle among the eight of them. The base is laid out anew in release 1.0's outline, pins, floorplan and power grid, with the flow's threshold-voltage recovery, the 16 scan chains and the spare cells of section Spare cells in the base. The ports, the register map, the timing budgets and every cycle count stay those of release 1.4. Releases 1.0 to 1.4 keep their sources and patches as released.
+
+Sources
+~~~~~~~
+
+``rtl_lp`` holds the six files that differ from release 1.0's RTL: the four that both patches change (``rot_ctrl``, ``rot_in_pack``, ``rot_ring`` and ``rubicon_rot``, as the patches leave them), ``rot_sram`` with the clock gate, and ``rot_tile_buf``, which passes the ``clk`` domain's reset to it. Every other file is release 1.0's, and ``design_lp.json`` and ``design_lp_fast.json`` list them. The bench is release 1.4's with a third patch (``tb_lp/status_tlast_commit.patch``). The crossings of the two status flags are bounded by ``constraints/eco_status.sdc`` and ``constraints/status_tlast.sdc``, which every stage of the base reads after the mode's SDC.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each ``rot_sram`` clocks its macro through a clock gate of its own (``u_gate``, the kit's ICG), beside the chip enable that it already had:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Pin
+     - Signal
+   * - macro chip enable
+     - ``ce & ~scan_en``, where ``ce`` is the buffer's port access for that SRAM (engine read, engine write word, input write or output read, with the top bit of the line selecting the SRAM)
+   * - gate enable
+     - ``(ce & ~scan_en) | rst``
+   * - gate test enable
+     - ``scan_en``
+
+The gate latches its enable while ``clk`` is low, so outside reset and shift the macro sees a rising edge in exactly the cycles in which its chip enable is high at that edge, read or write. Like every other clock gate of the block it is held open while the ``clk`` domain is in reset and while ``scan_en`` is high, and the macro then sees every edge. In shift its chip enable is held low, so it neither reads nor writes. A ``clk`` reset clears the buffers' port registers at its first edge, so an access under way when the reset begins still takes place at that edge, and from the second cycle of the reset the chip enable is low. The read data stay on the macro's outputs until its next read, so the capture register one cycle later reads them as before.
+
+The enable reaches the gate by the same logic as the chip enable reaches the macro, with an OR of the reset. The gate's clock pin is ahead of the registers that drive that logic by the SRAMs' lead plus the gate's own delay (111 ps at SS in the release 1.0 grade), so the enable's path has the period less that, the gate's setup and the uncertainty, which sign-off times like any other path.
+
+Clock tree
+~~~~~~~~~~
+
+The gate drives the macro's 25 fF clock pin over a few micrometres, and its delay on that load decides how much of the SRAMs' lead is left (section Clocking). At SS the RTL's ``ICGx1`` took 197 ps, ``ICGx3`` 88 ps, the largest RVT gate ``ICGx8DC`` 49 ps and its LVT twin 38 ps, so the flow's clock tree stage sizes each SRAM gate to ``ICGx8DC_ASAP7_75t_L``. It hangs the two gates of a buffer, where release 1.0 hung the two macros, on their own ``BUFx12`` on the net four levels above the leaves that clock most of the buffer's registers, one level higher than before, to make up for the gate's delay. The ``BUFx12`` stands beside that net's driver, so that the wire to the channel loads only the new buffer and not the branch above the registers. Each gate is placed beside its macro's clock pin at the north end of its buffer's channel.
+
+.. list-table:: Trials on the first placed database of the release 1.0 grade, routed, clock report at SS
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - SRAM gate and branch
+     - ``clk`` skew (ps)
+     - SRAM lead (ps)
+     - SRAM nets with a hold buffer
+     - Setup WNS (ps)
+   * - ``ICGx3``, 4 levels, ``BUFx12`` at the pins
+     - 58.3
+     - 34.6
+     - 79
+     - +27.8
+   * - ``ICGx8DC`` RVT, 3 levels, ``BUFx12`` at the pins
+     - 46.9
+     - 19.6
+     - 15
+     - +22.6
+   * - ``ICGx8DC`` RVT, 3 levels, no ``BUFx12``
+     - 79.6
+     - 45.1
+     - 4
+     - +20.0
+   * - ``ICGx8DC`` RVT, 4 levels, ``BUFx12`` at the driver
+     - 26.4
+     - 59.4
+     - 8
+     - +20.8
+   * - ``ICGx8DC`` LVT, 4 levels, ``BUFx12`` at the driver
+     - 26.4
+     - 73.1
+     - 8
+     - +28.2
+
+With the new buffer beside the pins, the wire from a branch high in the tree to the channel's north end slowed every register under that branch, by up to 50 ps. The lead shrinks at the fast corner, where the SRAMs' 50 ps hold does not, so the fast corner decides the hold at the SRAM inputs. Release 1.4's layouts have no hold buffer on an SRAM net. The chosen arrangement leaves buffers on 8 of them in the release 1.0 grade and 9 in the faster grade, all on write-data bits, which the clock tree stage inserted against its placement estimate. So the SRAMs' hold is met by skew on every other input, and by those buffers on these. Whether the routed layout still needs them was not timed.
+
+Spares
+~~~~~~
+
+The spare plan of section Spare cells goes into the base by the same stage, run on the recovered database in place of release 1.2's ECO database. Release 1.4's change took four of the five clusters of the I/O column and left none there complete but one. The base gives the I/O column 10 rows of clusters (8.86 um apart) in place of 5, with the rest of the grid unchanged: 64 clusters, 768 cells, 128 tie nets and 128 spare clock pins. The stage still names exactly one column of the middle strip the I/O column, the one with most flip-flops of the input unit, output unit, controller and ring node. More clusters in the column leave more of them whole after a change there, but whether a second change of release 1.4's size keeps every flip-flop within the 25 um reach was not shown, since no change was made on the base.
+
+Power
+~~~~~
+
+In one tile period of 12,612 cycles each buffer is accessed as follows, half of each buffer's accesses going to each of its SRAMs, since the top bit of the line selects the SRAM and every pass reads and writes all lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 16 16
+
+   * - Buffer
+     - Accesses a tile
+     - Words
+     - Per SRAM a cycle
+   * - ``IN_A`` and ``IN_B``, each every other tile
+     - input writes 512, pass 1 reads 4,096, pass 3 writes 512, output reads 448
+     - 5,568
+     - 0.110
+   * - ``INT_1``
+     - pass 1 writes 512, pass 2 reads 4,096
+     - 4,608
+     - 0.183
+   * - ``INT_2``
+     - pass 2 writes 512, pass 3 reads 4,096
+     - 4,608
+     - 0.183
+
+That is 14,784 accesses a tile, 1.172 a cycle for the eight SRAMs together, against 8 clock pulses a cycle without gates (the output unit reads 448 words with a margin of 1 to 7, and 392 with a margin of 0 or 8). The macro's Liberty view charges 1.345 pJ on each rising and each falling clock edge, or 2.86 mW for one pulse a cycle at 941 ps and 3.03 mW at 888 ps. The sign-off workload starts from an empty block and ends with the block draining, so its average rate lies below the steady state, and the steady state gives an upper bound.
+
+Sign-off's power adds the limits' figure of 4 mW a macro (4.24 mW in the faster grade) to every SRAM as a constant, whatever its accesses, which is the statement of work's figure for IR analysis at one access a cycle. That part stands in the reported power of every release and cannot change with gating. It is kept apart in the prediction below, and the change is judged by the rest.
+
+.. list-table:: Prediction at TT on the sign-off workload, mW
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Part
+     - Release 1.0 grade
+     - Faster grade
+   * - constant that sign-off adds for the SRAMs (4 mW and 4.24 mW each)
+     - 32.00
+     - 33.92
+   * - SRAM clock pins and other SRAM pins, 1.172 pulses a cycle (release 1.4: 8)
+     - 3.36 (22.89)
+     - 3.56 (24.26)
+   * - SRAM leakage
+     - 1.03
+     - 1.03
+   * - eight SRAM gates, clocked every cycle
+     - 0.1
+     - 0.1
+   * - standard cells, as in release 1.4 (sequential, combinational, clock network, other gates)
+     - 22.65
+     - 23.98
+   * - total (release 1.4: 78.57 and 83.19)
+     - 59.1
+     - 62.6
+
+The standard cells are taken from release 1.4's sign-off power reports. The gates' share is an estimate from their Liberty energy, and the enable logic is part of the combinational share, which it changes little. The locked goals of 64.0 mW and 68.0 mW leave room for about 2.9 pulses a cycle, so they would pass a gate shared by the two SRAMs of a buffer. The run record of the base therefore also compares the SRAM pins' own share, and the pulses a cycle that the workload gave, with this prediction, and traces a difference of more than 10%.
+
+Verification
+~~~~~~~~~~~~
+
+An assertion in ``rot_sram`` checks that the macro's clock runs in exactly the cycles in which it is accessed, read or write, and in every cycle in which the ``clk`` domain is in reset or ``scan_en`` is high. It is sampled at each falling edge of ``clk``, when the gated clock of the cycle is still high, against the gate's open condition at the previous falling edge, which the gate latched before the rising edge. It lives in the RTL because the bench does not reach inside the design. A gate enabled in every cycle, one enabled on writes alone and one that leaves the macro unclocked in reset each fail it in the workload run (``make lp-bench-fault``), which also plants two faults of bit 4 that only the take right after a TLAST out of place shows. The bench never raises ``scan_en``, so the shift case is not simulated. Sign-off's mutants and coverage run over the base's RTL, gates included.
+
+Sign-off
+~~~~~~~~
+
+Each grade's base has its own configuration (``signoff/rubicon_rot_lp.toml`` and ``signoff/rubicon_rot_lp_fast.toml``) with the locked limits of the base, which carry the grade's limits, fix the workload and add goals on power at TT, at most 64.0 mW and 68.0 mW, and on leakage, at most 1.08 mW and 1.07 mW. Every target of the grade holds on the base. The base's delivered database is its spare database, and its hand-off views go to ``handoff_lp`` in ``build/lp`` and ``build/lp_fast``.

@@ -93,8 +93,8 @@ Result
      - Release 1.0 grade, 941 ps
      - Faster grade, 888 ps
    * - spares used (flip-flops, of them clones)
-     - 37 in 10 clusters (8, 3)
-     - 45 in 15 clusters (10, 5)
+     - 37 in 9 clusters (8, 3)
+     - 45 in 13 clusters (10, 5)
    * - nets routed (new, pins changed, wiring only)
      - 90 (37, 53, 0)
      - 103 (45, 58, 0)
