@@ -14,8 +14,8 @@ eco-src: $(ECO_SRC)/applied
 
 $(ECO_SRC)/patch.sha: FORCE
 	@mkdir -p $(@D)
-	@{ patch --version | head -1; sha256sum $(ECO_PATCH) $(sort $(wildcard rtl/*.sv rtl/*.svh)) tb/rubicon_rot_tb.sv; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ patch --version | head -1; sha256sum $(ECO_PATCH) $(sort $(wildcard rtl/*.sv rtl/*.svh)) tb/rubicon_rot_tb.sv; } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv -f $@.$$$$.new $@; echo "$(notdir $@): inputs changed"; fi
 
 # the copy is patched in a folder of its own and then moved into place, so that a reader never sees it half made
 $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
@@ -49,8 +49,8 @@ metal-src: $(METAL_SRC)/applied
 
 $(METAL_SRC)/patch.sha: FORCE
 	@mkdir -p $(@D)
-	@{ patch --version | head -1; sha256sum $(ECO_PATCH) $(METAL_PATCH) $(sort $(wildcard rtl/*.sv rtl/*.svh)) tb/rubicon_rot_tb.sv; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ patch --version | head -1; sha256sum $(ECO_PATCH) $(METAL_PATCH) $(sort $(wildcard rtl/*.sv rtl/*.svh)) tb/rubicon_rot_tb.sv; } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv -f $@.$$$$.new $@; echo "$(notdir $@): inputs changed"; fi
 
 $(METAL_SRC)/applied: $(METAL_SRC)/patch.sha
 	rm -rf $(METAL_SRC)/next && mkdir -p $(METAL_SRC)/next

@@ -16,8 +16,8 @@ lp-src: $(LP_SRC)/applied
 
 $(LP_SRC)/patch.sha: FORCE
 	@mkdir -p $(@D)
-	@{ patch --version | head -1; sha256sum $(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(sort $(wildcard rtl/*.sv rtl/*.svh)) tb/rubicon_rot_tb.sv; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ patch --version | head -1; sha256sum $(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(sort $(wildcard rtl/*.sv rtl/*.svh)) tb/rubicon_rot_tb.sv; } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv -f $@.$$$$.new $@; echo "$(notdir $@): inputs changed"; fi
 
 # the locked patches also change rtl/, so the copy holds both folders and only the bench is kept
 $(LP_SRC)/applied: $(LP_SRC)/patch.sha
