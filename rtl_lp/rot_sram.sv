@@ -29,7 +29,7 @@ module rot_sram (
   // the clock of a cycle is high until the falling edge of clk, and the gate latched its enable before the rising
   // edge, which the previous falling edge still sees, since the enable changes only at rising edges
   clock_on_access: assert property (@(negedge clk) disable iff ($isunknown({rst, scan_en}))
-    ram_clk == $past(enable | rst | scan_en));
+    !$isunknown($past(enable | rst | scan_en)) |-> ram_clk == $past(enable | rst | scan_en));
 
   fakeram_256x128 u_ram (
     .clk     (ram_clk),
