@@ -22,6 +22,7 @@ set_wire_rc -clock -layer M5
 # where a macro is clocked through a gate of its own, the gate's clock pin is hung in its place
 set block [ord::get_db_block]
 set sram_pins [dict create]
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   set buffer [lindex [split [$inst getName] .] 0]
@@ -33,6 +34,29 @@ foreach inst [$block getInsts] {
       if {[info exists sram_gate_cell]} {
         $driver swapMaster [[ord::get_db] findMaster $sram_gate_cell]
       }
+
+      # the gate goes into the channel beside the macro's clock pin, on the sites just past the macro's halo and in
+      # the row below the pin, and stays there while the cells around it are legalised
+      lassign [[$inst findITerm clk] getAvgXY] found x y
+      set box [$inst getBBox]
+      set master [$driver getMaster]
+      set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+      set row_height [$master getHeight]
+      set halo [ord::microns_to_dbu $macro_halo]
+      if {$x > ([$box xMin] + [$box xMax]) / 2} {
+        set gate_x [expr {int(ceil(double([$box xMax] + $halo) / $site_width)) * $site_width}]
+      } else {
+        set gate_x [expr {int(floor(double([$box xMin] - $halo - [$master getWidth]) / $site_width)) * $site_width}]
+      }
+      set gate_y [expr {int(floor(double($y) / $row_height)) * $row_height - $row_height}]
+      foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] == $gate_y} {
+          $driver setOrient [$row getOrient]
+        }
+      }
+      $driver setLocation $gate_x $gate_y
+      $driver setPlacementStatus LOCKED
+      lappend sram_gates $driver
     }
   }
   dict lappend sram_pins $buffer $pin
@@ -141,6 +165,9 @@ dict for {buffer pins} $sram_pins {
   puts "$buffer: SRAM clocks on $branch, above [dict get $votes $branch] of its registers"
 }
 detailed_placement
+foreach gate $sram_gates {
+  $gate setPlacementStatus PLACED
+}
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
