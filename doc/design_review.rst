@@ -285,7 +285,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 55
      - The SRAM hold plan is reported at SS only, although the lead shrinks at FF where the 50 ps hold does not, and the chosen tree leaves hold buffers on SRAM nets.
      - minor
-     - The plan names the fast corner as the one that decides, and states the buffers (8 and 9 write-data nets) and that the routed layout was not timed without them.
+     - The plan names the fast corner as the one that decides and gives the lead at each corner. The gates are now held beside their pins: the release 1.0 grade's base has no hold buffer on an SRAM net and the faster grade's has 3, and the plan states that its routed layout was not timed without them.
      - ``make clock-report`` of the base at SS, TT and FF (lead per corner); sign-off ``slack`` and ``corners`` at FF.
    * - 56
      - The enable's budget leaves out the gate's own delay, and no trial was made in the faster grade.

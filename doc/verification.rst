@@ -389,3 +389,37 @@ The metal database of each grade gets the project's own checks as the spare data
 * ``make metal-net-changes`` compares the spare DEF with the metal DEF net by net and writes each changed net with the pins that joined or left it and the layers of the change (``runs/metal_nets.txt`` and ``runs/fast_metal_nets.txt``). It fails on a net changed without a pin change and on changed wiring outside M1 to M5 and V1 to V4, and ``make metal-net-changes-fault`` shows it failing on a copy of the spare DEF with one wire copied to M6.
 
 ``make metal-equivalence`` proves a copy of the metal netlist equal to the twice-patched RTL with the equivalence checker. In that copy the five spare flip-flops that hold the new registers take the registers' names, and each clone hands its loads to its register's QN net and is left without a load, because the checker pairs registers by name and found no partner for a clone (``INCONCLUSIVE`` on the literal netlist). Sign-off's ``equiv`` and ``rtl`` compare the literal metal netlist, clones included.
+
+Release 2.0 low-power base
+--------------------------
+
+The base's bench is release 1.4's with a third patch (``tb_lp/status_tlast_commit.patch``), which ``make lp-src`` applies after the two locked ones into ``build/lp/src``. It adds one test to ``test=status_tlast``, after both resets: a tile with TLAST missing on beat 4,095 followed at once by the next tile's TUSER beat, which takes a commit written while the first tile streamed, and a tile with TLAST early on beat 2,000 that a TUSER beat taking a commit cuts at beat 2,001. The bench checks that each take came exactly one cycle after the beat with TLAST out of place, lets the replies up to the third ``ring_clk`` edge after the take read bit 4 either way, and requires 0 from the fourth: ``STATUS`` reads 0x0000 after the first case and 0x0008 (bit 3 alone) after the second. ``make lp-bench`` runs the twelve runs on the base's RTL in the simulator (all pass), ``make lp-bench-1.4`` runs ``test=status_tlast`` with the new test on release 1.4's RTL (passes), and the base's sign-off configurations run the bench in Verilator.
+
+An assertion of ``rot_sram`` (``clock_on_access``) checks at each falling edge of ``clk`` that the macro's clock was high in that cycle exactly when the SRAM was accessed or the gate was held open by the reset or ``scan_en`` before the rising edge. It judges a cycle only where that condition was known, since the latency and four-state benches start without a reset. The bench never raises ``scan_en``, so the shift case is not simulated.
+
+``make lp-bench-fault`` plants five faults in copies of the base's RTL and passes only when each fails its run with the expected message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Planted fault
+     - Run
+     - First error
+   * - gate enabled in every cycle
+     - ``workload``
+     - ``rot_sram`` assertion
+   * - gate enabled on writes alone
+     - ``workload``
+     - ``rot_sram`` assertion
+   * - gate not held open in reset
+     - ``workload``
+     - ``rot_sram`` assertion
+   * - the set of the beat before a take held one beat longer
+     - ``status_tlast``
+     - take right after TLAST missing on beat 4,095: bit 4 reads 1, expected 0
+   * - a take right after a set does not clear bit 4
+     - ``status_tlast``
+     - the same
+
+The two bit 4 faults pass release 1.4's own runs, so the new test closes a gap of release 1.4's bench. Sign-off's mutants of the base's RTL (``make signoff-ci-lp``) caught the bars' share, with one survivor, the engine's command queue mutant that survives in every release. ``make lp-checks`` runs the line-latency, four-state and scan shift checks, the scan tracer's fault and the spare check with its faults on the base (64 clusters, 768 cells, 25 um), and ``make lp-equivalence`` proves the base's netlist equal to its RTL.
