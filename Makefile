@@ -35,7 +35,7 @@ include eco/eco.mk
 include tb_lp/lp_bench.mk
 include scripts/spares.mk
 
-.PHONY: test test-fast test-lp signoff-ci-lp model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image
+.PHONY: test test-fast test-lp signoff-ci-lp signoff-lp-grade signoff-lp-fast-grade model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image
 
 # checks of every landing
 test: model-test signoff-ci signoff-ci-eco signoff-ci-metal metal-bench-old signoff-ci-lp lp-bench-fault place_detail check_floorplan check_floorplan_test early checks equivalence test-fast test-lp
@@ -83,7 +83,8 @@ early: place_detail
 # database, the metal-only ECO of release 1.4 on the spare database, the hand-off views of each of these, the whole
 # sign-off of all five layouts, and the project's own checks on the recovered, the ECO, the spare and the metal
 # database, which release 1.4 delivers; then each abstract of the faster grade and of every later database against
-# release 1.0's
+# release 1.0's; last both grades of release 2.0's low-power base, each through its layout, views, sign-off and own
+# checks
 # the two grades run side by side, each with its own build folder and sign-off runs of 8 jobs
 signoff:
 	@mkdir -p build
@@ -97,11 +98,20 @@ signoff:
 	$(MAKE) --no-print-directory -k spares-lef-compare GRADE=fast; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k lef-compare GRADE=; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k lef-compare GRADE=fast; echo $$? >> build/signoff.status
-	@cat build/signoff.status | tr '\n' ' '; echo '(both grades; pins of the faster grade, of both ECOs, of both spare and of both metal databases against release 1.0)'
+	$(MAKE) --no-print-directory lp-src
+	$(MAKE) --no-print-directory -j 2 -k signoff-lp-grade signoff-lp-fast-grade; echo $$? >> build/signoff.status
+	@cat build/signoff.status | tr '\n' ' '; echo '(both grades; pins of the faster grade, of both ECOs, of both spare and of both metal databases against release 1.0; both grades of the low-power base)'
 	@! grep -q -v '^0$$' build/signoff.status
 
 signoff-release-1.0:
 	$(MAKE) --no-print-directory signoff-grade GRADE=
+
+# the low-power base of release 2.0, after releases 1.0 to 1.4
+signoff-lp-grade:
+	$(MAKE) --no-print-directory lp-signoff-grade GRADE=lp
+
+signoff-lp-fast-grade:
+	$(MAKE) --no-print-directory lp-signoff-grade GRADE=lp_fast
 
 signoff-fast:
 	$(MAKE) --no-print-directory signoff-grade GRADE=fast
@@ -209,8 +219,8 @@ lp_image: $(FLOW_DIR)/spares.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE=$(FLOW_DIR)/lp.png openroad -no_splash -exit flow/image.tcl > $(FLOW_LOGS)/lp_image.log 2>&1
 	convert $(FLOW_DIR)/lp.png -resize 900x -colors 16 PNG8:doc/images/layout_$(GRADE).png
-	convert $(FLOW_DIR)/lp.png -resize 900x -fill none -stroke yellow -strokewidth 2 \
-	  -draw "$$(awk '/ - u_buf_[a-z0-9_]*\.u_sram_(lo|hi)\.u_gate\.u_icg / { for (i = 1; i <= NF; i++) if ($$i == "(") { x = $$(i + 1) / 1000 / 354.24 * 900; y = (88.56 - $$(i + 2) / 1000) / 88.56 * 225; printf "circle %.1f,%.1f %.1f,%.1f ", x, y, x + 6, y; break } }' $<)" \
+	convert $(FLOW_DIR)/lp.png -resize 900x -fill none -stroke white -strokewidth 3 \
+	  -draw "$$(awk '/ - u_buf_[a-z0-9_]*\.u_sram_(lo|hi)\.u_gate\.u_icg / { for (i = 1; i <= NF; i++) if ($$i == "(") { x = $$(i + 1) / 1000 / 354.24 * 900; y = (88.56 - $$(i + 2) / 1000) / 88.56 * 225; printf "circle %.1f,%.1f %.1f,%.1f ", x, y, x + 9, y; break } }' $<)" \
 	  -colors 16 PNG8:doc/images/gates_$(GRADE).png
 
 # power of a sign-off run split by part, with the SRAM clock pulses a cycle of the workload, as a record to commit:
