@@ -153,3 +153,17 @@ rubicon_rot_lp,setup_slack_ns,0.011489
 rubicon_rot_lp,synth_cells,41224
 rubicon_rot_lp,timed_endpoints,32824
 rubicon_rot_lp,wire_length_um,235160
+rubicon_rot_lp_fast,bench_tile_cycles,12612
+rubicon_rot_lp_fast,cell_area_um2,6802.96
+rubicon_rot_lp_fast,core_area_um2,31371.5
+rubicon_rot_lp_fast,die_area_um2,31371.5
+rubicon_rot_lp_fast,excepted_endpoints,404
+rubicon_rot_lp_fast,exceptions,30
+rubicon_rot_lp_fast,hold_slack_ns,0.009654
+rubicon_rot_lp_fast,max_delays_ns,15.388
+rubicon_rot_lp_fast,period_ns,0.888
+rubicon_rot_lp_fast,power_mw,62.3418
+rubicon_rot_lp_fast,setup_slack_ns,0.010193
+rubicon_rot_lp_fast,synth_cells,40843
+rubicon_rot_lp_fast,timed_endpoints,32824
+rubicon_rot_lp_fast,wire_length_um,240805
