@@ -239,3 +239,29 @@ Release 1.4 adds ``STATUS`` bit 4, "TLAST out of place", to both grades as a cha
      - unchanged: ``make lef-compare`` finds each grade's release 1.4 abstract equal to release 1.0's in outline and in all 145 pins with their 1,511 shapes
    * - layers
      - base layers, M6 to M9 and V5 to V9 unchanged (sign-off ``frozen``); the change's wiring lies on M1 to M5 and V1 to V4
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base of both grades, the low-power base (:doc:`specification`, section Low-power base): release 1.4's function with each SRAM clocked only in the cycles in which it is accessed, laid out anew in release 1.0's outline and pins with its spare cells in the base. ``make lp-views GRADE=lp`` writes its hand-off views into ``build/lp/handoff_lp`` and ``make lp-views GRADE=lp_fast`` those of the faster grade into ``build/lp_fast/handoff_lp``, with the spare map. Releases 1.0 to 1.4 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.0 against release 1.4
+   * - function
+     - the same at every port and register, ``STATUS`` bits 3 and 4 included. The netlist is proved equal to the base's own RTL
+   * - power
+     - about 20 mW less at TT on the sign-off workload in each grade, since the SRAMs' clock pins see about 1.1 pulses a cycle among the eight macros in place of 8. The figures of each grade are in the README and the run record of the base
+   * - netlist and placement
+     - new: the base is synthesized and laid out anew, so cell names, placement, wiring and the spare names differ from release 1.4's. The spare map of each grade is the reference for a later metal change; the I/O column holds 10 clusters in place of 5 (64 clusters and 768 cells)
+   * - clocks
+     - each SRAM takes its clock through a gate of its own on an earlier branch of the ``clk`` tree; the skew between registers and the port budgets are held as before
+   * - scan chains
+     - 16 chains with the same ports: in the release 1.0 grade 12 of 490 flip-flops and 3 of 489 (inverting) on ``clk``, and 266 on ``ring_clk``; the 128 spare flip-flops are on none of them. Scan patterns must be made again from the base's netlist
+   * - timing views
+     - the same arcs and port budgets; the figures are the base's own
+   * - outline, pins, power pins
+     - unchanged: ``make lp-lef-compare`` compares each grade's abstract of the base with release 1.0's

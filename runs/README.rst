@@ -223,3 +223,21 @@ Each run that decided something about the layout has a record in this folder. Th
      - see record
      - 18,127 and 18,149
      - release 1.4, both grades with their ECO, spares and metal change from a clean checkout; releases 1.0 to 1.3 rebuilt
+   * - :doc:`low_power_base`, release 1.0 grade
+     - sign-off
+     - +11.5
+     - 0
+     - +9.4 (FF)
+     - no overflow (3 gcell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 18,195
+     - low-power base of release 2.0: each SRAM behind its own clock gate, 58.60 mW against release 1.4's 78.57; not yet released
+   * - :doc:`low_power_base`, faster grade
+     - sign-off
+     - +10.2
+     - 0
+     - +9.7 (FF)
+     - no overflow
+     - 0
+     - 18,199
+     - low-power base of release 2.0: 62.34 mW against release 1.4's 83.19; not yet released
