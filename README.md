@@ -28,15 +28,43 @@ Release 1.4 is commit e267d56, which the release run built and signed off for bo
 | Power at TT, sign-off workload | none | 78.57 mW (78.55) | 83.19 mW (83.17) | sign-off power |
 | Metal-only ECO of release 1.4 | no cell added, removed, resized or moved; M6 to M9, V5 to V9 and base layers unchanged | 0, 0, 0, 0; 37 spares used (8 flip-flops, 3 of them clones) | 0, 0, 0, 0; 45 spares used (10 flip-flops, 5 clones) | sign-off frozen and goals, `reports/metal_eco/used.tsv` |
 | Nets rerouted by the metal change | the nets joined plus 5: 95 and 108 | 90 (37 new, 53 with pins changed, none moved otherwise), on M1 to M5 and V1 to V4 | 103 (45 new, 58) | sign-off goal, `make metal-net-changes` |
-| Spares left | every unused spare tied, open and dont_touch; every flip-flop within 70 um of a complete cluster | 671 cells, 50 complete clusters, farthest flip-flop 45.2 um (21.6 before) | 663 cells, 46 clusters, 69.0 um (21.7 before) | `make metal-spare-check` |
+| Spares left | every unused spare tied, open and dont_touch; every flip-flop within 25 um of a complete cluster | 671 cells, 50 complete clusters; reach missed: farthest flip-flop 45.2 um (21.6 before), 1,076 beyond 25 um | 663 cells, 46 clusters; reach missed: 69.0 um (21.7 before), 1,786 beyond 25 um | `make metal-spare-check` |
 | Spares of release 1.3 | 59 clusters, 708 cells | 708 | 708 | `make spare-check` on the spare DEF |
 | ECO of release 1.2 | at most twice the estimate of 18 cells and about 55 nets, no cell moved | 18 cells added, 57 nets routed again, 0 moved | 18 cells, 58 nets, 0 moved | sign-off goals of the ECO |
 
 The SRAM has a typical timing and power view only, so every figure that depends on its timing or power is an estimate.
 
+## Low-power base (release 2.0, not yet released)
+
+Release 2.0 is a new base of both grades in which each SRAM is clocked only in the cycles in which it is accessed ([doc/specification.rst](doc/specification.rst), section Low-power base): release 1.4's function in plain RTL (`rtl_lp` holds the six files that differ from release 1.0's), a clock gate of the kit beside each SRAM in its buffer's channel, laid out anew in release 1.0's outline and pins with threshold-voltage recovery and 64 spare clusters in the base. Both grades pass the whole sign-off of the base, and the project's own checks pass on both ([runs/low_power_base.rst](runs/low_power_base.rst)). Release 2.0's release run, which would rebuild releases 1.0 to 1.4 and both grades of the base from a clean checkout with the release bars, has not been made, so the base is not released. The figures are those of the recording sign-off run of each grade (`--record`, without the release bars) and of the project's checks on the same databases.
+
+| Target | Limit | Release 1.0 grade, 941 ps | Faster grade, 888 ps | Source |
+|---|---|---|---|---|
+| Power at TT, sign-off workload | at most 64.0 and 68.0 mW | 58.60 mW (release 1.4: 78.57; predicted 59.1) | 62.34 mW (release 1.4: 83.19; predicted 62.6) | sign-off power |
+| SRAM pins' Liberty power | none | 3.17 mW (release 1.4: 22.89; predicted 3.36) | 3.36 mW (release 1.4: 24.26; predicted 3.56) | `make lp-power` |
+| Clock network, sequential, combinational | none | 3.79, 10.32, 8.29 mW (release 1.4: 4.09, 10.42, 8.14) | 4.25, 10.98, 8.81 mW (release 1.4: 4.24, 10.96, 8.78) | sign-off power |
+| SRAM clock pulses a cycle, all eight SRAMs | none | 1.102 (release 1.4: 8; steady state 1.172) | 1.102 | workload activity, `make lp-power` |
+| Leakage at TT | at most 1.08 and 1.07 mW | 1.054 mW | 1.062 mW | sign-off goal |
+| Setup, func and shift at SS | met | +11.5 ps and +355.5 ps, TNS 0 | +10.2 ps and +347.4 ps, TNS 0 | sign-off slack |
+| Hold at FF, both modes | met | +9.4 ps | +9.7 ps | sign-off slack |
+| Clock skew of `clk` at SS, TT, FF | 47 and 44 ps | 26.1, 18.1, 14.5 ps | 19.2, 17.2, 18.1 ps | `make clock-report` |
+| SRAMs' lead on their registers at SS, TT, FF | none; hold buffers on SRAM nets as few as possible | 73.3, 48.4, 33.3 ps, no SRAM net with a hold buffer | 94.9, 60.6, 39.7 ps, 3 write-data nets with a hold buffer | `make clock-report` |
+| Static IR drop | at most 3% | 1.08% (7.5 mV) | 1.29% (9.0 mV) | sign-off ir |
+| RVT and SLVT shares | at least 30%, at most 35% | 91.2% and 3.4% (91.1% and 3.5% without spares) | 88.0% and 4.8% (87.8% and 4.9%) | `make lp-vt-mix` |
+| Cells | plan of 100,000 | 41,179 logic, 45,456 placed with 768 spares | 40,774 logic, 44,736 placed with 768 spares | sign-off size |
+| Spares | 64 clusters, 768 cells, every flip-flop within 25 um of a complete cluster | 64, 768, farthest flip-flop 22.1 um | 64, 768, 21.6 um | `make spare-check` with the base's counts |
+| Line latency and tile period | 176 and 12,900 cycles | 169 and 12,612 | 169 and 12,612 | `make latency`, bench figure |
+| Scan | 16 chains | 12 of 490, 3 of 489 (inverting), 266 on `ring_clk`; shift simulation passes | the same lengths | `make lp-checks` |
+| Equivalence, four-state | proved, no unknown control output | equivalent; passes | equivalent; passes | `make lp-equivalence`, `make lp-checks` |
+| Pins and abstract | equal to release 1.0's | equal, 145 pins and 1,511 shapes; Liberty views within 1.2 ps of flat timing | equal; within 0.5 ps | `make lp-lef-compare`, `make lp-view-checks` |
+
+![Routed layout of the faster grade's low-power base with a white ring around each SRAM clock gate (recording sign-off run of the base)](doc/images/gates_lp_fast.png)
+
 ## Status
 
-Both grades are signed off in release 1.4, and so are releases 1.0 to 1.3, which `make signoff` still rebuilds unchanged. Release 1.4 adds `STATUS` bit 4, "TLAST out of place" ([doc/interface.rst](doc/interface.rst)): the input unit checks `s_axis_tlast` on every beat of the tile that it fills, a flag in the `clk` domain keeps the result until a commit is taken, and the ring reads it through a two-flip-flop synchronizer. It goes in as a second RTL and bench patch in `eco/` and as a metal-only change of each grade's spare database ([doc/specification.rst](doc/specification.rst), section Metal-only ECO): `flow/metal_eco.tcl` maps the new logic onto spare cells found by query, clones registers whose copies have too little slack, clocks and scans the used spare flip-flops, and routes the changed nets on M2 to M5 with every other wire held as special wiring, so that no cell and no wire outside the change moves. Release 1.3 put 59 clusters of 12 RVT spare cells into free sites of release 1.2's ECO database, and release 1.2 added `STATUS` bit 3, "tile cut short", as an ECO on the recovered databases. Each grade's frozen, recovered, ECO, spare and metal layouts end the whole sign-off with release bars in SIGNOFF PASS, the pending list is empty, and the project's own checks pass on the recovered, the ECO, the spare and the metal databases, the checks of the LEF and Liberty views among them, except that the faster grade's equivalence check of the metal netlist ran only after the release run, on its build, with a fixed script. The worst paths and what limits the clock are in [runs/worst_paths.rst](runs/worst_paths.rst).
+Both grades are signed off in release 1.4, and so are releases 1.0 to 1.3, which `make signoff` still rebuilds unchanged. The low-power base of release 2.0 passes the whole sign-off and the project's own checks in both grades, but its release run has not been made, so release 1.4 remains the delivered one. Release 1.4 adds `STATUS` bit 4, "TLAST out of place" ([doc/interface.rst](doc/interface.rst)): the input unit checks `s_axis_tlast` on every beat of the tile that it fills, a flag in the `clk` domain keeps the result until a commit is taken, and the ring reads it through a two-flip-flop synchronizer. It goes in as a second RTL and bench patch in `eco/` and as a metal-only change of each grade's spare database ([doc/specification.rst](doc/specification.rst), section Metal-only ECO): `flow/metal_eco.tcl` maps the new logic onto spare cells found by query, clones registers whose copies have too little slack, clocks and scans the used spare flip-flops, and routes the changed nets on M2 to M5 with every other wire held as special wiring, so that no cell and no wire outside the change moves. Release 1.3 put 59 clusters of 12 RVT spare cells into free sites of release 1.2's ECO database, and release 1.2 added `STATUS` bit 3, "tile cut short", as an ECO on the recovered databases. Each grade's frozen, recovered, ECO, spare and metal layouts end the whole sign-off with release bars in SIGNOFF PASS, the pending list is empty, and the project's own checks pass on the recovered, the ECO, the spare and the metal databases, the checks of the LEF and Liberty views among them, except that the faster grade's equivalence check of the metal netlist ran only after the release run, on its build, with a fixed script. The worst paths and what limits the clock are in [runs/worst_paths.rst](runs/worst_paths.rst).
+
+One of the project's own checks fails, and stands in `signoff/pending`: release 1.4's metal change leaves fewer whole spare clusters near the input unit and the controller, and `make metal-spare-check` now holds the clusters left whole to the plan's own reach of 25 um, a rule fixed before any change was made (a second change needs its spares as near as the first did). The farthest flip-flop lies 45.2 um from a complete cluster in the release 1.0 grade and 69.0 um in the faster grade, with 1,076 and 1,786 flip-flops beyond 25 um. Release 1.4's own figures had set the bound to 70 um from that measurement. A metal change cannot add clusters, so the miss stays with release 1.4, and the low-power base gives the I/O column twice as many clusters.
 
 Known weaknesses, none of which fails a check:
 
@@ -52,19 +80,22 @@ Known weaknesses, none of which fails a check:
 - The reason given for each existing net that the spare stage's router moved rests on its distance to the new cells and wires, since the router reports only counts of violations; two nets of the faster grade lie 0.14 and 0.17 um from the nearest spare, and three of its clock leaf nets moved their wires with pins and buffers unchanged ([runs/spares.rst](runs/spares.rst)). Release 1.2's gap of five nets in each grade was traced the same way.
 - The tie nets run on M1 to M3, but about half of them also take short M4 jogs, since the stage gives them no layer bound of their own.
 - The equivalence checker found no partner for a spare flip-flop that clones an existing register and ended inconclusive on the literal metal netlist; it proves a copy in which the used spares carry their registers' names and each clone's loads are moved to its register. Sign-off's `equiv` and `rtl` compare the literal netlist, clones included ([doc/verification.rst](doc/verification.rst)).
-- A commit taken at the beat right after a beat with TLAST out of place clears bit 4 one `clk` period after it was set, so a `STATUS` read can miss that event; the interface states it, and the bench does not test it.
-- The metal change leaves fewer whole clusters near the input unit and the controller: the farthest flip-flop of the faster grade lies 69.0 um from a complete cluster, against a bound of 70 um set from that measurement.
+- A commit taken at the beat right after a beat with TLAST out of place clears bit 4 one `clk` period after it was set. The base's bench patch tests that case at the ports on release 1.4's RTL and on the base, but whether a `STATUS` read catches the one-period pulse depends on the phase of `ring_clk`, so the test accepts either value up to the third `ring_clk` edge after the take.
 - The bench's planted TLAST faults ran at 941 ps in the simulator only; the sign-off bench runs the shared runs at both periods in Verilator. The mapping onto spares is shown right by sign-off's `equiv` and `rtl`, not by faults planted in the metal netlist.
 - The metal stage picks taps, clones and leaves by its own timer's slack, which reads some paths harsher than sign-off; its thresholds (100 ps for a tap, 30 ps for a leaf) were set from the faster grade's first runs.
 - The spare check counts clusters and cells per region but judges only the totals. The I/O column's clusters are found in each grade's layout, so a spare name can stand at another place in the other grade.
 - The clock-to-output arcs of the Liberty views carry no OCV derate; the parent's own cell-delay derate must reach the block ([doc/integration.rst](doc/integration.rst)).
 - The ASAP7 kit has one set of extraction rules, so the slow and the fast hand-off SPEF carry the same extraction.
+- Low-power base: the bench never raises `scan_en`, so the SRAM gates in shift mode are not simulated; sign-off sets aside the mutants that show only there.
+- Low-power base: the faster grade keeps hold buffers on 3 SRAM write-data nets, which the clock tree stage added against its placement estimate; its routed layout was not timed without them. The release 1.0 grade has none, like release 1.4.
+- Low-power base: the I/O column has 10 spare clusters in place of 5, but whether a second change of release 1.4's size keeps every flip-flop within 25 um of a complete cluster was not shown, since no change was made on the base.
+- Low-power base: the static IR drop rose to 1.08% and 1.29% from release 1.4's 0.78% and 0.83%, although the power fell; the cause was not traced.
 
 ## Building and testing
 
-The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the same sign-off checks of lock, design and bench on release 1.2's patched sources and on release 1.4's twice-patched sources, the new bench runs on release 1.3's RTL where each must fail (`make metal-bench-old`), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist; then the faster grade's flow to detailed placement with its floorplan check, early sign-off and equivalence check. It took 16 minutes 14 seconds through `.ci/run` on a clean checkout on 15 cores, with an empty HOME, on commit e267d56, beside the release run.
+The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the same sign-off checks of lock, design and bench on release 1.2's patched sources and on release 1.4's twice-patched sources, the new bench runs on release 1.3's RTL where each must fail (`make metal-bench-old`), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist; then the faster grade's flow to detailed placement with its floorplan check, early sign-off and equivalence check; and for the low-power base the sign-off checks of its sources with coverage and mutants, its planted bench faults (`make lp-bench-fault`) and its flow to detailed placement with the floorplan check, early sign-off and equivalence check. It took 53 minutes through `.ci/run` on a clean checkout of commit a67d161 on 15 cores, with an empty HOME, while a release run and two sign-off runs shared the machine (16 minutes on commit e267d56 before the base was added, beside one release run).
 
-`make signoff` builds both grades side by side, each from the RTL to the frozen layout, the recovered layout, the ECO layout, the spare layout, the metal layout and the hand-off views of the recovered, the ECO, the spare and the metal database (`handoff`, `handoff_eco`, `handoff_spares` and `handoff_metal` in `build/flow` and `build/fast`), runs the whole sign-off of the five layouts with the release bars, and then the project's own checks on the recovered, the ECO, the spare and the metal database, the view checks, the spare checks and the equivalence of the ECO, spare and metal netlists with their RTL among them; last it compares the LEF of the faster grade, of both ECOs, of both spare and of both metal databases with release 1.0's. `make final gds` builds release 1.0's frozen layout alone (about 4 minutes on 8 threads), `make recover recover-gds recover-views` its recovery and release 1.1's views (about 9 minutes), `make eco-synth eco-status eco-status-gds eco-views` its ECO and release 1.2's views (about 8 minutes), `make spares spares-gds spares-views` its spares and release 1.3's views (about 8 minutes), `make metal-synth metal-eco metal-eco-gds metal-views` its metal change and release 1.4's views (about 8 minutes, the stage itself under a minute), and `GRADE=fast` does the same for the faster grade in `build/fast`.
+`make signoff` builds both grades side by side, each from the RTL to the frozen layout, the recovered layout, the ECO layout, the spare layout, the metal layout and the hand-off views of the recovered, the ECO, the spare and the metal database (`handoff`, `handoff_eco`, `handoff_spares` and `handoff_metal` in `build/flow` and `build/fast`), runs the whole sign-off of the five layouts with the release bars, and then the project's own checks on the recovered, the ECO, the spare and the metal database, the view checks, the spare checks and the equivalence of the ECO, spare and metal netlists with their RTL among them; then it compares the LEF of the faster grade, of both ECOs, of both spare and of both metal databases with release 1.0's; last it builds both grades of the low-power base side by side (`make lp-signoff-grade GRADE=lp` and `GRADE=lp_fast`: layout, views, sign-off with the release bars and the project's own checks into `build/lp` and `build/lp_fast`). One grade of the base takes about 40 minutes from the RTL to its spare database on 4 threads, and a sign-off run of it about 50 minutes beside other runs. `make final gds` builds release 1.0's frozen layout alone (about 4 minutes on 8 threads), `make recover recover-gds recover-views` its recovery and release 1.1's views (about 9 minutes), `make eco-synth eco-status eco-status-gds eco-views` its ECO and release 1.2's views (about 8 minutes), `make spares spares-gds spares-views` its spares and release 1.3's views (about 8 minutes), `make metal-synth metal-eco metal-eco-gds metal-views` its metal change and release 1.4's views (about 8 minutes, the stage itself under a minute), and `GRADE=fast` does the same for the faster grade in `build/fast`.
 
 The project needs the `signoff` command, Verilator, OpenROAD, KLayout with its Python module, ImageMagick for the pictures, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Synthesis, place and route, the simulator and the equivalence checker are named, with their versions and the step each one runs, in [tools/README.rst](tools/README.rst).
 
