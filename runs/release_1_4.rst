@@ -349,3 +349,42 @@ Slack of the new paths in sign-off's timing tables of the release run (``scripts
      - ``make latency`` on the twice-patched RTL, bench figure
 
 CI (``.ci/run``, which runs ``make test``) passed on a clean clone of the same commit with an empty HOME in 974 s, beside the release run.
+
+Repeated run
+------------
+
+Release 1.4's run was made again from a clean checkout of commit 54b443e, which carries the fixed script, the new bound on the spares' reach and the low-power base's sources (not yet part of ``make signoff`` at that commit), with ``build`` linked to an empty folder. Two earlier attempts in the same session were stopped: in the first, the two grades ran release 1.2's patched-source stamp at once and one removed the other's temporary file, so the release 1.0 grade stopped before its sign-off (fixed in commit 8b5847d); in the second, sign-off runs of the low-power base beside it took the memory, and the kernel stopped the faster grade's frozen sign-off. The third ran from 07:40 to 11:59, 4 hours 19 minutes, and ended with exit 2. The summary lines of its ten sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS rubicon_rot: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rubicon_rot_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rubicon_rot-recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rubicon_rot_fast-recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rubicon_rot-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rubicon_rot_fast-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rubicon_rot-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rubicon_rot_fast-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rubicon_rot-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rubicon_rot_fast-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` passed in all ten. The exit status came from one check alone, ``make metal-spare-check``, which now holds the reach of the spares left whole to the plan's 25 um and is listed in ``signoff/pending``; every other check of the four databases of each grade passed, the equivalence of both metal netlists among them:
+
+.. code-block:: text
+
+   worst flip-flop after the change: u_in_pack.count\[8\]$_DFF_P_, 45.20 um from every cell of cluster engine_5 (7608 flip-flops, bound 25 um)
+   FAIL: 1076 flip-flops are farther than 25 um from every complete cluster, the worst u_in_pack.count\[8\]$_DFF_P_ at 45.20 um
+   PASS metal-spare-check-fault: fails with one unused spare input left open and with one used spare not listed
+   net_changes: 90 changed (37 new, 53 pins changed, 0 wiring only), 0 removed, 90 whose wiring differs (removed ones included)
+   scan_used: PASS, 8 used spare flip-flops on chains of their own domains
+   Verdict: EQUIVALENT (exit 0)   (the equivalence checker on the metal netlist's named copy)
+   0 0 0 0 0 0 0 0 2 (frozen, recovery, ECO, spare and metal sign-off, own checks of the recovery, of the ECO, of the spare and of the metal database) of rubicon_rot
+   worst flip-flop after the change: u_result_west.stage\[1\]\[11\]$_DFFE_PP_, 69.01 um from every cell of cluster in_b_2 (7608 flip-flops, bound 25 um)
+   FAIL: 1786 flip-flops are farther than 25 um from every complete cluster, the worst u_result_west.stage\[1\]\[11\]$_DFFE_PP_ at 69.01 um
+   net_changes: 103 changed (45 new, 58 pins changed, 0 wiring only), 0 removed, 103 whose wiring differs (removed ones included)
+   scan_used: PASS, 10 used spare flip-flops on chains of their own domains
+   Verdict: EQUIVALENT (exit 0)   (the equivalence checker on the metal netlist's named copy)
+   0 0 0 0 0 0 0 0 2 (frozen, recovery, ECO, spare and metal sign-off, own checks of the recovery, of the ECO, of the spare and of the metal database) of rubicon_rot_fast
+   2 0 0 0 0 0 0 0 (both grades; pins of the faster grade, of both ECOs, of both spare and of both metal databases against release 1.0)
+
+Every abstract compared equal to release 1.0's (145 pins, 1,511 shapes). The power split of both metal databases in ``runs/metal_power.txt`` and ``runs/fast_metal_power.txt`` is from this run's sign-off (``make metal-power``).

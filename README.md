@@ -8,7 +8,7 @@ Rubicon-ROT is one channel of the image registration stage of a reticle-inspecti
 
 ## Targets and results
 
-Release 1.4 is commit e267d56, which the release run built and signed off for both grades from a clean checkout in 3 hours 56 minutes ([runs/release_1_4.rst](runs/release_1_4.rst)). All ten sign-off runs ended in SIGNOFF PASS, but the run ended with exit 2: the faster grade's equivalence target stopped in a script of its own before the checker ran. Commit 03681a6 fixes that script, and the target, run again on the release run's build, is reported in the record; the whole release run was not repeated on that commit. The other commits after e267d56 change only documents and run records. The same run rebuilds releases 1.0 (commit 26bd038), 1.1 (commit e056125), 1.2 (commit ffa4b7d) and 1.3 (commit c468acd) and signs them off again with their recorded figures. In release 1.4 the delivered database of each grade is its metal database: release 1.3's spare database with `STATUS` bit 4 built from its spare cells in metal alone ([runs/metal_eco.rst](runs/metal_eco.rst)). Figures are from the release run unless the row names another source, and the bracketed ones are release 1.3's where they differ. The spares count as cells in every figure, and the Vt shares are also given without the spares that the change left unused.
+Release 1.4 is commit e267d56, which the release run built and signed off for both grades from a clean checkout in 3 hours 56 minutes ([runs/release_1_4.rst](runs/release_1_4.rst)). All ten sign-off runs ended in SIGNOFF PASS, but that run ended with exit 2 because the faster grade's equivalence target stopped in a script of its own, fixed in commit 03681a6. The release run was repeated from a clean checkout of commit 54b443e in 4 hours 19 minutes: all ten sign-off runs ended in SIGNOFF PASS with the release bars, every abstract compared equal, both metal netlists were proved equivalent, and every own check passed except `make metal-spare-check`, which now judges the spares' reach against 25 um and stands in `signoff/pending` (section Status); that miss alone gave the run its exit status 2. The other commits after e267d56 change only documents and run records. The same run rebuilds releases 1.0 (commit 26bd038), 1.1 (commit e056125), 1.2 (commit ffa4b7d) and 1.3 (commit c468acd) and signs them off again with their recorded figures. In release 1.4 the delivered database of each grade is its metal database: release 1.3's spare database with `STATUS` bit 4 built from its spare cells in metal alone ([runs/metal_eco.rst](runs/metal_eco.rst)). Figures are from the release run unless the row names another source, and the bracketed ones are release 1.3's where they differ. The spares count as cells in every figure, and the Vt shares are also given without the spares that the change left unused.
 
 | Target | Limit | Release 1.0 grade, 941 ps | Faster grade, 888 ps | Source |
 |---|---|---|---|---|
