@@ -20,11 +20,12 @@ FLOW_LOGS := $(FLOW_DIR)/logs
 SYNTH := TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) SDC=constraints/func.sdc RTL_FILES="$(RTL_FILES)"
 LAYPNR := FLOW_DIR=$(FLOW_DIR) TOP=$(TOP) NETLIST=$(NETLIST) laypnr -threads $(THREADS) -no_splash -exit
 
-# a stamp holds the tool version and the checksums of a step's inputs, and is rewritten only when they change
+# a stamp holds the tool version and the checksums of a step's inputs, and is rewritten only when they change; the
+# temporary file is named by the shell's process, so that two makes that check one stamp at once do not race
 define stamp
 	@mkdir -p $(dir $(1)) $(FLOW_LOGS)
-	@{ $(2) --version 2>&1 | head -1; sha256sum $(3); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+	@{ $(2) --version 2>&1 | head -1; sha256sum $(3); } > $(1).$$$$.new; \
+	  if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv -f $(1).$$$$.new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
 .PHONY: synth floorplan pdn place_global scan_stitch place_detail flow eqcheck placed_image flow_clean FORCE
