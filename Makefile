@@ -35,7 +35,7 @@ include eco/eco.mk
 include tb_lp/lp_bench.mk
 include scripts/spares.mk
 
-.PHONY: test test-fast test-lp signoff-ci-lp signoff-lp-grade signoff-lp-fast-grade model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image
+.PHONY: test test-fast test-lp signoff-ci-lp signoff-releases signoff-base signoff-lp-grade signoff-lp-fast-grade model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image
 
 # checks of every landing
 test: model-test signoff-ci signoff-ci-eco signoff-ci-metal metal-bench-old signoff-ci-lp lp-bench-fault place_detail check_floorplan check_floorplan_test early checks equivalence test-fast test-lp
@@ -78,15 +78,20 @@ test-lp:
 early: place_detail
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place_detail.def --out build/signoff/$(SIGNOFF_NAME)-early
 
-# every level of both speed grades from a clean checkout: for each, the frozen layout to GDS, its threshold-voltage
-# recovery, the functional ECO of release 1.2 on the recovered database, the spare cells of release 1.3 on the ECO
-# database, the metal-only ECO of release 1.4 on the spare database, the hand-off views of each of these, the whole
-# sign-off of all five layouts, and the project's own checks on the recovered, the ECO, the spare and the metal
-# database, which release 1.4 delivers; then each abstract of the faster grade and of every later database against
-# release 1.0's; last both grades of release 2.0's low-power base, each through its layout, views, sign-off and own
-# checks
-# the two grades run side by side, each with its own build folder and sign-off runs of 8 jobs
+# release 2.0 from a clean checkout: releases 1.0 to 1.4 (make signoff-releases), then the low-power base of both
+# grades (make signoff-base); each part fits well within six hours alone, and the two may run side by side from one
+# checkout once the first has begun its first sign-off run (see the README)
 signoff:
+	@mkdir -p build
+	$(MAKE) --no-print-directory -k signoff-releases signoff-base
+
+# every level of both speed grades: for each, the frozen layout to GDS, its threshold-voltage recovery, the functional
+# ECO of release 1.2 on the recovered database, the spare cells of release 1.3 on the ECO database, the metal-only ECO
+# of release 1.4 on the spare database, the hand-off views of each of these, the whole sign-off of all five layouts,
+# and the project's own checks on the recovered, the ECO, the spare and the metal database, which release 1.4
+# delivers; then each abstract of the faster grade and of every later database against release 1.0's
+# the two grades run side by side, each with its own build folder and sign-off runs of 8 jobs
+signoff-releases:
 	@mkdir -p build
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory metal-src
@@ -98,15 +103,25 @@ signoff:
 	$(MAKE) --no-print-directory -k spares-lef-compare GRADE=fast; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k lef-compare GRADE=; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k lef-compare GRADE=fast; echo $$? >> build/signoff.status
-	$(MAKE) --no-print-directory lp-src
-	$(MAKE) --no-print-directory -j 2 -k signoff-lp-grade signoff-lp-fast-grade; echo $$? >> build/signoff.status
-	@cat build/signoff.status | tr '\n' ' '; echo '(both grades; pins of the faster grade, of both ECOs, of both spare and of both metal databases against release 1.0; both grades of the low-power base)'
+	@cat build/signoff.status | tr '\n' ' '; echo '(both grades; pins of the faster grade, of both ECOs, of both spare and of both metal databases against release 1.0)'
 	@! grep -q -v '^0$$' build/signoff.status
+
+# both grades of release 2.0's low-power base side by side, each through its layout, views, sign-off and own checks;
+# release 1.0's abstract, against which each base's abstract is compared, is built first from release 1.0's frozen
+# layout (the same files that make signoff-releases builds, so a side-by-side run starts this part after that one's
+# layouts)
+signoff-base:
+	@mkdir -p build
+	$(MAKE) --no-print-directory $(RELEASE_1_0_LEF) GRADE=; echo $$? > build/signoff_base.status
+	$(MAKE) --no-print-directory lp-src
+	$(MAKE) --no-print-directory -j 2 -k signoff-lp-grade signoff-lp-fast-grade; echo $$? >> build/signoff_base.status
+	@cat build/signoff_base.status | tr '\n' ' '; echo '(release 1.0 abstract; both grades of the low-power base)'
+	@! grep -q -v '^0$$' build/signoff_base.status
 
 signoff-release-1.0:
 	$(MAKE) --no-print-directory signoff-grade GRADE=
 
-# the low-power base of release 2.0, after releases 1.0 to 1.4
+# one grade of release 2.0's low-power base
 signoff-lp-grade:
 	$(MAKE) --no-print-directory lp-signoff-grade GRADE=lp
 
