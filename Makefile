@@ -38,7 +38,7 @@ include scripts/spares.mk
 .PHONY: test test-fast test-lp signoff-ci-lp signoff-releases signoff-base signoff-lp-grade signoff-lp-fast-grade model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image
 
 # checks of every landing
-test: model-test signoff-ci signoff-ci-eco signoff-ci-metal metal-bench-old signoff-ci-lp lp-bench-fault place_detail check_floorplan check_floorplan_test early checks equivalence test-fast test-lp
+test: model-test signoff-ci signoff-ci-eco signoff-ci-metal metal-bench-old signoff-ci-lp lp-bench-fault sram-gate place_detail check_floorplan check_floorplan_test early checks equivalence test-fast test-lp
 
 # the faster grade's flow through placement, its floorplan check, early sign-off and the placed netlist's equivalence
 test-fast:
@@ -107,12 +107,12 @@ signoff-releases:
 	@! grep -q -v '^0$$' build/signoff.status
 
 # both grades of release 2.0's low-power base side by side, each through its layout, views, sign-off and own checks;
-# release 1.0's abstract, against which each base's abstract is compared, is built first from release 1.0's frozen
-# layout (the same files that make signoff-releases builds, so a side-by-side run starts this part after that one's
-# layouts)
+# release 1.0's abstract, against which each base's abstract is compared, is built first with the views of release
+# 1.0's recovered database (the same files that make signoff-releases builds, so a side-by-side run starts this part
+# after that one's layouts)
 signoff-base:
 	@mkdir -p build
-	$(MAKE) --no-print-directory $(RELEASE_1_0_LEF) GRADE=; echo $$? > build/signoff_base.status
+	$(MAKE) --no-print-directory recover-views GRADE=; echo $$? > build/signoff_base.status
 	$(MAKE) --no-print-directory lp-src
 	$(MAKE) --no-print-directory -j 2 -k signoff-lp-grade signoff-lp-fast-grade; echo $$? >> build/signoff_base.status
 	@cat build/signoff_base.status | tr '\n' ' '; echo '(release 1.0 abstract; both grades of the low-power base)'
