@@ -395,7 +395,7 @@ Release 2.0 low-power base
 
 The base's bench is release 1.4's with a third patch (``tb_lp/status_tlast_commit.patch``), which ``make lp-src`` applies after the two locked ones into ``build/lp/src``. It adds one test to ``test=status_tlast``, after both resets: a tile with TLAST missing on beat 4,095 followed at once by the next tile's TUSER beat, which takes a commit written while the first tile streamed, and a tile with TLAST early on beat 2,000 that a TUSER beat taking a commit cuts at beat 2,001. The bench checks that each take came exactly one cycle after the beat with TLAST out of place, lets the replies up to the third ``ring_clk`` edge after the take read bit 4 either way, and requires 0 from the fourth: ``STATUS`` reads 0x0000 after the first case and 0x0008 (bit 3 alone) after the second. ``make lp-bench`` runs the twelve runs on the base's RTL in the simulator (all pass), ``make lp-bench-1.4`` runs ``test=status_tlast`` with the new test on release 1.4's RTL (passes), and the base's sign-off configurations run the bench in Verilator.
 
-An assertion of ``rot_sram`` (``clock_on_access``) checks at each falling edge of ``clk`` that the macro's clock was high in that cycle exactly when the SRAM was accessed or the gate was held open by the reset or ``scan_en`` before the rising edge. It judges a cycle only where that condition was known, since the latency and four-state benches start without a reset. The bench never raises ``scan_en``, so the shift case is not simulated.
+An assertion of ``rot_sram`` (``clock_on_access``) checks at each falling edge of ``clk`` that the macro's clock was high in that cycle exactly when the SRAM was accessed or the gate was held open by the reset or ``scan_en`` before the rising edge. It judges a cycle only where that condition was known, since the latency and four-state benches start without a reset. The top-level bench never raises ``scan_en``, so shift is shown by a unit bench of the wrapper alone (below).
 
 ``make lp-bench-fault`` plants five faults in copies of the base's RTL and passes only when each fails its run with the expected message:
 
@@ -423,3 +423,18 @@ An assertion of ``rot_sram`` (``clock_on_access``) checks at each falling edge o
      - the same
 
 The two bit 4 faults pass release 1.4's own runs, so the new test closes a gap of release 1.4's bench. Sign-off's mutants of the base's RTL (``make signoff-ci-lp``) caught the bars' share, with one survivor, the engine's command queue mutant that survives in every release. ``make lp-checks`` runs the line-latency, four-state and scan shift checks, the scan tracer's fault and the spare check with its faults on the base (64 clusters, 768 cells, 25 um), and ``make lp-equivalence`` proves the base's netlist equal to its RTL.
+
+``make sram-gate`` (in ``make test``) runs a unit bench of the base's SRAM wrapper, ``tests/unit/sram_gate_tb.sv``, with the kit's clock-gate cell model and the macro model: 20 cycles of reset with random chip enables, a write of every word, 3,000 cycles of random reads, writes and idle cycles, 1,000 cycles of shift with random chip and write enables, 50 of shift in reset, and a read of every word. In every ``clk`` period it counts the rising edges of the macro's clock and requires one exactly when the SRAM was accessed, or in reset, or in shift, and none otherwise (4,583 cycles judged, 2,041 of them without an edge); it checks every read against a model of the memory, so that the final read of every word shows that shift wrote none; and it requires that the RTL's assertion stays silent. ``make sram-gate-fault`` plants three faults in copies of the wrapper and passes only when the bench fails each with the expected message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Planted fault
+     - First error
+   * - gate not held open in shift (test enable tied low)
+     - ``clock_on_access`` assertion, and no edge in each cycle of shift
+   * - macro enabled by ``ce`` in shift
+     - read data after shift differs from the model
+   * - gate not held open in reset
+     - no edge in a cycle of reset with the chip enable low, and the assertion

@@ -105,7 +105,7 @@ Each grade's base was signed off in a full run with ``--record``, which wrote it
 
 The first sign-off of the release 1.0 grade's earlier layout (run 3) also passed ``equiv``, ``slack``, ``power`` and every layout check. Its mutants item stopped with a missing file, because the bench's bound check was removed while the run read it; the source checks of ``make signoff-ci-lp`` then passed, mutants included, with the one survivor of every release (the engine's command queue).
 
-The static IR drop rose from release 1.4's 0.78% and 0.83% to 1.08% and 1.29%, although the power fell. Sign-off's IR analysis charges each SRAM its fixed 4 mW (4.24 mW) whatever its clock, and the standard cells stand elsewhere in a new placement; the rise was not traced further. Both stay far under the 3% limit.
+The static IR drop rose from release 1.4's 0.78% and 0.83% to 1.08% and 1.29%, although the power fell. Read from sign-off's node voltages and instance powers of the two recording runs (``ir/VSS.voltage.csv``, ``ir/VDD.voltage.csv``, ``power/instances.tsv``): the worst node of each grade lies on the M1 rail of an SRAM branch's ``BUFx12`` beside the branch's driver near the clock root, not at an SRAM. In the release 1.0 grade the worst VSS node (7.5 mV) is the pin of ``u_buf_int_1_sram_clkbuf1822`` at (148.9, 54.5) um, beside ``clkbuf_0_clk``; in the faster grade the worst VDD node (9.0 mV) is the pin of ``u_buf_int_2_sram_clkbuf1974`` at (158.9, 35.4) um, which abuts ``u_buf_in_a_sram_clkbuf1971``. Each of these buffers draws 17 to 26 uW, about seventy times a flip-flop, and the clock tree stage sets each beside its branch's driver (the setting ``sram_clock_buffer_at driver``), so they crowd the clock root: in the faster grade all four and the root buffer ``clkbuf_0_clk`` (also a ``BUFx12``) stand within 1 um of (158, 35) um; in the release 1.0 grade ``int_1``'s abuts the root buffer and ``in_a``'s and ``in_b``'s abut each other at (118, 43) um (placements read from the two spare DEFs). In release 1.4's metal databases the four branch buffers stood at the north edge beside the SRAMs' clock pins, 40 to 290 um apart. The drop stays under half the 3% limit; spreading these buffers along the rail would lower it, and was not tried.
 
 Power
 -----
@@ -158,6 +158,6 @@ The workload gave 1.102 pulses a cycle in both grades, 6% under the steady state
 Weaknesses
 ----------
 
-- The bench never raises ``scan_en``, so the gates in shift are not simulated; sign-off sets aside the mutants that show only there.
+- The top-level bench never raises ``scan_en``; the gates in shift are simulated by the wrapper's unit bench (``make sram-gate``) alone, and sign-off sets aside the mutants that show only there.
 - Hold buffers stand on 3 SRAM write-data nets of the faster grade, which the clock tree stage added against its placement estimate; the routed layout was not timed without them.
 - Whether a second change of release 1.4's size keeps the spares' 25 um reach on the base was not shown.

@@ -86,10 +86,10 @@ Known weaknesses, none of which fails a check:
 - The spare check counts clusters and cells per region but judges only the totals. The I/O column's clusters are found in each grade's layout, so a spare name can stand at another place in the other grade.
 - The clock-to-output arcs of the Liberty views carry no OCV derate; the parent's own cell-delay derate must reach the block ([doc/integration.rst](doc/integration.rst)).
 - The ASAP7 kit has one set of extraction rules, so the slow and the fast hand-off SPEF carry the same extraction.
-- Low-power base: the bench never raises `scan_en`, so the SRAM gates in shift mode are not simulated; sign-off sets aside the mutants that show only there.
+- Low-power base: the top-level bench never raises `scan_en`; the SRAM gates in shift are simulated only by the wrapper's unit bench (`make sram-gate`), and sign-off sets aside the mutants that show only in shift.
 - Low-power base: the faster grade keeps hold buffers on 3 SRAM write-data nets, which the clock tree stage added against its placement estimate; its routed layout was not timed without them. The release 1.0 grade has none, like release 1.4.
 - Low-power base: the I/O column has 10 spare clusters in place of 5, but whether a second change of release 1.4's size keeps every flip-flop within 25 um of a complete cluster was not shown, since no change was made on the base.
-- Low-power base: the static IR drop rose to 1.08% and 1.29% from release 1.4's 0.78% and 0.83%, although the power fell; the cause was not traced.
+- Low-power base: the static IR drop rose to 1.08% and 1.29% from release 1.4's 0.78% and 0.83%, although the power fell. The worst node of each grade lies at the SRAM branches' `BUFx12` buffers, which the clock tree stage sets beside their driver at the clock root, side by side ([runs/low_power_base.rst](runs/low_power_base.rst), section Sign-off); spreading them was not tried.
 
 ## Building and testing
 
