@@ -6,7 +6,7 @@ Rubicon-ROT is delivered as a hard block in two speed grades, release 1.0 at 941
 Views
 -----
 
-In release 1.4 the delivered database of each grade is its metal database (:doc:`specification`, section Metal-only ECO), release 1.3's spare database (section Spare cells) with ``STATUS`` bit 4 built from its spare cells in metal alone. ``make views`` writes its hand-off views into ``build/flow/handoff_metal``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_metal``, each with a spare map ``rubicon_rot_spare_map.tsv`` that marks the spares used and what remains per region (``make metal-views``). ``make spares-views`` still writes release 1.3's views into ``handoff_spares``, ``make eco-views`` release 1.2's into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all eight sets. The figures below are those of the release run of both grades (run record "Release 1.4") unless a section names another.
+In release 2.0 the delivered database of each grade is its low-power base's spare database, whose views ``make lp-views GRADE=lp`` and ``make lp-views GRADE=lp_fast`` write into ``build/lp/handoff_lp`` and ``build/lp_fast/handoff_lp`` (section Release 2.0 below says what differs). In release 1.4 the delivered database of each grade was its metal database (:doc:`specification`, section Metal-only ECO), release 1.3's spare database (section Spare cells) with ``STATUS`` bit 4 built from its spare cells in metal alone. ``make views`` writes its hand-off views into ``build/flow/handoff_metal``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_metal``, each with a spare map ``rubicon_rot_spare_map.tsv`` that marks the spares used and what remains per region (``make metal-views``). ``make spares-views`` still writes release 1.3's views into ``handoff_spares``, ``make eco-views`` release 1.2's into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all eight sets. The figures below are those of the release run of both grades (run record "Release 1.4") unless a section names another.
 
 .. list-table::
    :header-rows: 1

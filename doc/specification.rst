@@ -636,7 +636,7 @@ The gate drives the macro's 25 fF clock pin over a few micrometres, and its dela
      - 8
      - +28.2
 
-With the new buffer beside the pins, the wire from a branch high in the tree to the channel's north end slowed every register under that branch, by up to 50 ps. The lead shrinks at the fast corner, where the SRAMs' 50 ps hold does not, so the fast corner decides the hold at the SRAM inputs: on the delivered bases it is 73.3, 48.4 and 33.3 ps at SS, TT and FF in the release 1.0 grade and 94.9, 60.6 and 39.7 ps in the faster grade. Release 1.4's layouts have no hold buffer on an SRAM net, and neither has the release 1.0 grade's base. The faster grade's base has buffers on 3 write-data nets, which the clock tree stage inserted against its placement estimate, so there the SRAMs' hold is met by skew on every other input and by those buffers on these. Whether its routed layout still needs them was not timed.
+With the new buffer beside the pins, the wire from a branch high in the tree to the channel's north end slowed every register under that branch, by up to 50 ps. The lead shrinks at the fast corner, where the SRAMs' 50 ps hold does not, so the fast corner decides the hold at the SRAM inputs: on the delivered bases it is 73.3, 48.5 and 33.5 ps at SS, TT and FF in the release 1.0 grade and 94.9, 59.8 and 38.9 ps in the faster grade. Release 1.4's layouts have no hold buffer on an SRAM net, and neither has the release 1.0 grade's base. The faster grade's base has buffers on 3 write-data nets, which the clock tree stage inserted against its placement estimate, so there the SRAMs' hold is met by skew on every other input and by those buffers on these. Whether its routed layout still needs them was not timed.
 
 Spares
 ~~~~~~

@@ -231,7 +231,7 @@ Each run that decided something about the layout has a record in this folder. Th
      - no overflow (3 gcell edges over the adjusted capacity, with free tracks)
      - 0
      - 18,195
-     - low-power base of release 2.0: each SRAM behind its own clock gate, 58.60 mW against release 1.4's 78.57; not yet released
+     - low-power base of release 2.0: each SRAM behind its own clock gate, 58.60 mW against release 1.4's 78.57; released in release 2.0
    * - :doc:`low_power_base`, faster grade
      - sign-off
      - +10.2
@@ -240,4 +240,13 @@ Each run that decided something about the layout has a record in this folder. Th
      - no overflow
      - 0
      - 18,199
-     - low-power base of release 2.0: 62.34 mW against release 1.4's 83.19; not yet released
+     - low-power base of release 2.0: 62.34 mW against release 1.4's 83.19; released in release 2.0
+   * - :doc:`release_2_0`
+     - release sign-off
+     - +11.5 and +10.2 (base)
+     - 0
+     - +9.4 and +9.7 (base, FF)
+     - no overflow
+     - 0
+     - 18,195 and 18,199 (base)
+     - release 2.0, both grades of the low-power base from a clean checkout; releases 1.0 to 1.4 rebuilt

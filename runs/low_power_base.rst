@@ -43,11 +43,11 @@ Clock tree and SRAM hold
      - four levels above the leaves (``clknet_1_0_0_clk`` for ``IN_A`` and ``IN_B``, ``clknet_0_clk`` for ``INT_1``, ``clknet_1_1_0_clk`` for ``INT_2``)
      - the root net ``clknet_0_clk`` for all four buffers, since the tree is one level shallower over them
    * - ``clk`` skew between registers, SS / TT / FF
-     - 26.1 / 18.1 / 14.5 ps (limit 47.0)
-     - 19.2 / 17.2 / 18.1 ps (limit 44.4)
+     - 26.1 / 17.9 / 13.8 ps (limit 47.0)
+     - 19.2 / 16.5 / 17.2 ps (limit 44.4)
    * - SRAM lead on the registers, SS / TT / FF
-     - 73.3 / 48.4 / 33.3 ps
-     - 94.9 / 60.6 / 39.7 ps
+     - 73.3 / 48.5 / 33.5 ps
+     - 94.9 / 59.8 / 38.9 ps
    * - SRAM nets with a hold buffer (release 1.4: 0)
      - 0
      - 3

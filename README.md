@@ -1,12 +1,43 @@
 # Rubicon-ROT
 
-Rubicon-ROT is one channel of the image registration stage of a reticle-inspection chip. It rotates and translates 64 x 64 tiles of 12-bit pixels by three one-dimensional shears, each done as a 64-point FFT, a phase ramp and an inverse FFT, and returns trimmed 56 x 56 tiles on AXI4-Stream. Its parameters arrive on a register ring that runs through the 24 channels of the chip, and its `STATUS` register reports commits, resets, from release 1.2 tiles that were cut short and from release 1.4 beats whose TLAST was out of place. The block is hardened flat in ASAP7 with eight 256 x 128 SRAMs on a 354.24 x 88.56 um outline, in two speed grades of the same RTL, outline and pins: release 1.0 at 1.0625 GHz (941 ps) and the faster grade at 1.125 GHz (888 ps), with 44,074 and 44,885 standard cells, 708 of them spare cells for metal-only fixes, of which release 1.4's metal-only change uses 37 and 45. A low-power base of both grades for release 2.0, in which each SRAM is clocked only in the cycles in which it is accessed, cuts the power at TT by about 20 mW and passes sign-off, but has not yet been released.
+Rubicon-ROT is one channel of the image registration stage of a reticle-inspection chip. It rotates and translates 64 x 64 tiles of 12-bit pixels by three one-dimensional shears, each done as a 64-point FFT, a phase ramp and an inverse FFT, and returns trimmed 56 x 56 tiles on AXI4-Stream. Its parameters arrive on a register ring that runs through the 24 channels of the chip, and its `STATUS` register reports commits, resets, from release 1.2 tiles that were cut short and from release 1.4 beats whose TLAST was out of place. The block is hardened flat in ASAP7 with eight 256 x 128 SRAMs on a 354.24 x 88.56 um outline, in two speed grades of the same RTL, outline and pins: release 1.0 at 1.0625 GHz (941 ps) and the faster grade at 1.125 GHz (888 ps), with 44,074 and 44,885 standard cells, 708 of them spare cells for metal-only fixes, of which release 1.4's metal-only change uses 37 and 45. Release 2.0 is a new base of both grades with release 1.4's function, in which each SRAM is clocked only in the cycles in which it is accessed: it cuts the power at TT on the sign-off workload from 78.57 to 58.60 mW and from 83.19 to 62.34 mW, with 45,456 and 44,736 placed cells, 768 of them spare cells.
+
+![Routed layout of the faster grade's low-power base, delivered in release 2.0, with a white ring around each SRAM clock gate (release run of release 2.0)](doc/images/gates_lp_fast.png)
+
+## Targets and results
+
+### Release 2.0
+
+Release 2.0 is commit 188dba9. Its release run cloned it into an empty folder, linked `build` to an empty folder and ran the two parts of `make signoff` side by side: `make signoff-base` built, signed off and checked both grades of the low-power base in 1 hour 53 minutes with exit 0, and `make signoff-releases` rebuilt and signed off releases 1.0 to 1.4 in 4 hours 23 minutes ([runs/release_2_0.rst](runs/release_2_0.rst)). All twelve sign-off runs ended in SIGNOFF PASS with the release bars (29 items passed in each base, 29 or 30 in the older layouts), every abstract compared equal to release 1.0's, sign-off's `equiv` passed in all twelve, and the project's own equivalence check proved the ECO, spare and metal netlists of both grades and both bases' netlists equal to their RTL. Every own check passed on both bases; `make signoff-releases` ended with exit 2 from one own check of release 1.4, `make metal-spare-check`, the listed reach miss of its metal databases (section Status), as in release 1.4's repeated run, so `make signoff` as a whole exits 2. Commits after 188dba9 change only the first step of `make signoff-base`, so that it also runs alone on a clean checkout, add a unit bench of the SRAM wrapper to `make test`, and change documents. In release 2.0 the delivered database of each grade is its low-power base's spare database. The figures are from the release run, the same as those of the recording runs; release 1.4's figures are from its metal database.
+
+| Target | Limit | Release 1.0 grade, 941 ps | Faster grade, 888 ps | Source |
+|---|---|---|---|---|
+| Power at TT, sign-off workload | at most 64.0 and 68.0 mW | 58.60 mW (release 1.4: 78.57; predicted 59.1) | 62.34 mW (release 1.4: 83.19; predicted 62.6) | sign-off power |
+| SRAM pins' Liberty power | none | 3.17 mW (release 1.4: 22.89; predicted 3.36) | 3.36 mW (release 1.4: 24.26; predicted 3.56) | `make lp-power` |
+| Clock network, sequential, combinational | none | 3.79, 10.32, 8.29 mW (release 1.4: 4.09, 10.42, 8.14) | 4.25, 10.98, 8.81 mW (release 1.4: 4.24, 10.96, 8.78) | sign-off power |
+| SRAM clock pulses a cycle, all eight SRAMs | none | 1.102 (release 1.4: 8; steady state 1.172) | 1.102 | workload activity, `make lp-power` |
+| Leakage at TT | at most 1.08 and 1.07 mW | 1.054 mW | 1.062 mW | sign-off goal |
+| Setup, func and shift at SS | met | +11.5 ps and +355.5 ps, TNS 0 | +10.2 ps and +347.4 ps, TNS 0 | sign-off slack |
+| Hold at FF, both modes | met | +9.4 ps | +9.7 ps | sign-off slack |
+| Pixel input and output delay, ring input and output delay | 425 ps, 375 ps; 2.0 ns | constrained and met, `s_axis_tlast` included | constrained and met | sign-off sdc and slack |
+| Outline | 31,371 to 31,372 um2 | 354.24 x 88.56 um, 31,371.5 um2 | the same | sign-off goal `die_area_um2` |
+| Clock skew of `clk` at SS, TT, FF | 47 and 44 ps | 26.1, 17.9, 13.8 ps | 19.2, 16.5, 17.2 ps | `make clock-report` |
+| SRAMs' lead on their registers at SS, TT, FF | none; hold buffers on SRAM nets as few as possible | 73.3, 48.5, 33.5 ps, no SRAM net with a hold buffer | 94.9, 59.8, 38.9 ps, 3 write-data nets with a hold buffer | `make clock-report` |
+| Static IR drop | at most 3% | 1.08% (7.5 mV) | 1.29% (9.0 mV) | sign-off ir |
+| RVT and SLVT shares | at least 30%, at most 35% | 91.2% and 3.4% (91.1% and 3.5% without spares) | 88.0% and 4.8% (87.8% and 4.9%) | `make lp-vt-mix` |
+| Cells | plan of 100,000 | 41,179 logic, 45,456 placed with 768 spares | 40,774 logic, 44,736 placed with 768 spares | sign-off size |
+| Spares | 64 clusters, 768 cells, every flip-flop within 25 um of a complete cluster | 64, 768, farthest flip-flop 22.1 um | 64, 768, 21.6 um | `make spare-check` with the base's counts |
+| Line latency and tile period | 176 and 12,900 cycles | 169 and 12,612 | 169 and 12,612 | `make latency`, bench figure |
+| Scan | 16 chains | 12 of 490, 3 of 489 (inverting), 266 on `ring_clk`; shift simulation passes | the same lengths | `make lp-checks` |
+| Equivalence, four-state | proved, no unknown control output | equivalent; passes | equivalent; passes | `make lp-equivalence`, `make lp-checks` |
+| Pins and abstract | equal to release 1.0's | equal, 145 pins and 1,511 shapes; Liberty views within 1.2 ps of flat timing | equal; within 0.7 ps | `make lp-lef-compare`, `make lp-view-checks` |
+
+### Release 1.4
 
 ![Routed layout of the faster grade's metal database, delivered in release 1.4 (release run of release 1.4)](doc/images/layout_fast.png)
 
 ![The same layout with the wiring of the metal change in white and a ring around each spare that it uses (release run of release 1.4)](doc/images/metal_fast.png)
 
-## Targets and results
 
 Release 1.4 is commit e267d56, which the release run built and signed off for both grades from a clean checkout in 3 hours 56 minutes ([runs/release_1_4.rst](runs/release_1_4.rst)). All ten sign-off runs ended in SIGNOFF PASS, but that run ended with exit 2 because the faster grade's equivalence target stopped in a script of its own, fixed in commit 03681a6. The release run was repeated from a clean checkout of commit 54b443e in 4 hours 19 minutes: all ten sign-off runs ended in SIGNOFF PASS with the release bars, every abstract compared equal, both metal netlists were proved equivalent, and every own check passed except `make metal-spare-check`, which now judges the spares' reach against 25 um and stands in `signoff/pending` (section Status); that miss alone gave the run its exit status 2. The other commits after e267d56 change only documents and run records. The same run rebuilds releases 1.0 (commit 26bd038), 1.1 (commit e056125), 1.2 (commit ffa4b7d) and 1.3 (commit c468acd) and signs them off again with their recorded figures. In release 1.4 the delivered database of each grade is its metal database: release 1.3's spare database with `STATUS` bit 4 built from its spare cells in metal alone ([runs/metal_eco.rst](runs/metal_eco.rst)). Figures are from the release run unless the row names another source, and the bracketed ones are release 1.3's where they differ. The spares count as cells in every figure, and the Vt shares are also given without the spares that the change left unused.
 
@@ -34,35 +65,9 @@ Release 1.4 is commit e267d56, which the release run built and signed off for bo
 
 The SRAM has a typical timing and power view only, so every figure that depends on its timing or power is an estimate.
 
-## Low-power base (release 2.0, not yet released)
-
-Release 2.0 is a new base of both grades in which each SRAM is clocked only in the cycles in which it is accessed ([doc/specification.rst](doc/specification.rst), section Low-power base): release 1.4's function in plain RTL (`rtl_lp` holds the six files that differ from release 1.0's), a clock gate of the kit beside each SRAM in its buffer's channel, laid out anew in release 1.0's outline and pins with threshold-voltage recovery and 64 spare clusters in the base. Both grades pass the whole sign-off of the base, and the project's own checks pass on both ([runs/low_power_base.rst](runs/low_power_base.rst)). Release 2.0's release run, which would rebuild releases 1.0 to 1.4 and both grades of the base from a clean checkout with the release bars, has not been made, so the base is not released. The figures are those of the recording sign-off run of each grade (`--record`, without the release bars) and of the project's checks on the same databases.
-
-| Target | Limit | Release 1.0 grade, 941 ps | Faster grade, 888 ps | Source |
-|---|---|---|---|---|
-| Power at TT, sign-off workload | at most 64.0 and 68.0 mW | 58.60 mW (release 1.4: 78.57; predicted 59.1) | 62.34 mW (release 1.4: 83.19; predicted 62.6) | sign-off power |
-| SRAM pins' Liberty power | none | 3.17 mW (release 1.4: 22.89; predicted 3.36) | 3.36 mW (release 1.4: 24.26; predicted 3.56) | `make lp-power` |
-| Clock network, sequential, combinational | none | 3.79, 10.32, 8.29 mW (release 1.4: 4.09, 10.42, 8.14) | 4.25, 10.98, 8.81 mW (release 1.4: 4.24, 10.96, 8.78) | sign-off power |
-| SRAM clock pulses a cycle, all eight SRAMs | none | 1.102 (release 1.4: 8; steady state 1.172) | 1.102 | workload activity, `make lp-power` |
-| Leakage at TT | at most 1.08 and 1.07 mW | 1.054 mW | 1.062 mW | sign-off goal |
-| Setup, func and shift at SS | met | +11.5 ps and +355.5 ps, TNS 0 | +10.2 ps and +347.4 ps, TNS 0 | sign-off slack |
-| Hold at FF, both modes | met | +9.4 ps | +9.7 ps | sign-off slack |
-| Clock skew of `clk` at SS, TT, FF | 47 and 44 ps | 26.1, 18.1, 14.5 ps | 19.2, 17.2, 18.1 ps | `make clock-report` |
-| SRAMs' lead on their registers at SS, TT, FF | none; hold buffers on SRAM nets as few as possible | 73.3, 48.4, 33.3 ps, no SRAM net with a hold buffer | 94.9, 60.6, 39.7 ps, 3 write-data nets with a hold buffer | `make clock-report` |
-| Static IR drop | at most 3% | 1.08% (7.5 mV) | 1.29% (9.0 mV) | sign-off ir |
-| RVT and SLVT shares | at least 30%, at most 35% | 91.2% and 3.4% (91.1% and 3.5% without spares) | 88.0% and 4.8% (87.8% and 4.9%) | `make lp-vt-mix` |
-| Cells | plan of 100,000 | 41,179 logic, 45,456 placed with 768 spares | 40,774 logic, 44,736 placed with 768 spares | sign-off size |
-| Spares | 64 clusters, 768 cells, every flip-flop within 25 um of a complete cluster | 64, 768, farthest flip-flop 22.1 um | 64, 768, 21.6 um | `make spare-check` with the base's counts |
-| Line latency and tile period | 176 and 12,900 cycles | 169 and 12,612 | 169 and 12,612 | `make latency`, bench figure |
-| Scan | 16 chains | 12 of 490, 3 of 489 (inverting), 266 on `ring_clk`; shift simulation passes | the same lengths | `make lp-checks` |
-| Equivalence, four-state | proved, no unknown control output | equivalent; passes | equivalent; passes | `make lp-equivalence`, `make lp-checks` |
-| Pins and abstract | equal to release 1.0's | equal, 145 pins and 1,511 shapes; Liberty views within 1.2 ps of flat timing | equal; within 0.5 ps | `make lp-lef-compare`, `make lp-view-checks` |
-
-![Routed layout of the faster grade's low-power base with a white ring around each SRAM clock gate (recording sign-off run of the base)](doc/images/gates_lp_fast.png)
-
 ## Status
 
-Both grades are signed off in release 1.4, and so are releases 1.0 to 1.3, which `make signoff` still rebuilds unchanged. The low-power base of release 2.0 passes the whole sign-off and the project's own checks in both grades, but its release run has not been made, so release 1.4 remains the delivered one. Release 1.4 adds `STATUS` bit 4, "TLAST out of place" ([doc/interface.rst](doc/interface.rst)): the input unit checks `s_axis_tlast` on every beat of the tile that it fills, a flag in the `clk` domain keeps the result until a commit is taken, and the ring reads it through a two-flip-flop synchronizer. It goes in as a second RTL and bench patch in `eco/` and as a metal-only change of each grade's spare database ([doc/specification.rst](doc/specification.rst), section Metal-only ECO): `flow/metal_eco.tcl` maps the new logic onto spare cells found by query, clones registers whose copies have too little slack, clocks and scans the used spare flip-flops, and routes the changed nets on M2 to M5 with every other wire held as special wiring, so that no cell and no wire outside the change moves. Release 1.3 put 59 clusters of 12 RVT spare cells into free sites of release 1.2's ECO database, and release 1.2 added `STATUS` bit 3, "tile cut short", as an ECO on the recovered databases. Each grade's frozen, recovered, ECO, spare and metal layouts end the whole sign-off with release bars in SIGNOFF PASS, the pending list is empty, and the project's own checks pass on the recovered, the ECO, the spare and the metal databases, the checks of the LEF and Liberty views among them, except that the faster grade's equivalence check of the metal netlist ran only after the release run, on its build, with a fixed script. The worst paths and what limits the clock are in [runs/worst_paths.rst](runs/worst_paths.rst).
+Release 2.0 delivers both grades of the low-power base ([doc/specification.rst](doc/specification.rst), section Low-power base; [runs/low_power_base.rst](runs/low_power_base.rst)): release 1.4's function in plain RTL (`rtl_lp` holds the six files that differ from release 1.0's), a clock gate of the kit beside each SRAM in its buffer's channel, enabled in exactly the cycles in which that SRAM is read or written and held open in reset and in shift, laid out anew in release 1.0's outline and pins with threshold-voltage recovery and 64 spare clusters in the base. Each grade's base ends the whole sign-off with the release bars in SIGNOFF PASS and passes the project's own checks. Releases 1.0 to 1.4, which `make signoff` still rebuilds unchanged, are signed off again in the same run. Release 1.4 adds `STATUS` bit 4, "TLAST out of place" ([doc/interface.rst](doc/interface.rst)): the input unit checks `s_axis_tlast` on every beat of the tile that it fills, a flag in the `clk` domain keeps the result until a commit is taken, and the ring reads it through a two-flip-flop synchronizer. It goes in as a second RTL and bench patch in `eco/` and as a metal-only change of each grade's spare database ([doc/specification.rst](doc/specification.rst), section Metal-only ECO): `flow/metal_eco.tcl` maps the new logic onto spare cells found by query, clones registers whose copies have too little slack, clocks and scans the used spare flip-flops, and routes the changed nets on M2 to M5 with every other wire held as special wiring, so that no cell and no wire outside the change moves. Release 1.3 put 59 clusters of 12 RVT spare cells into free sites of release 1.2's ECO database, and release 1.2 added `STATUS` bit 3, "tile cut short", as an ECO on the recovered databases. Each grade's frozen, recovered, ECO, spare and metal layouts end the whole sign-off with release bars in SIGNOFF PASS in release 2.0's run, and the project's own checks pass on the recovered, the ECO, the spare and the metal databases, the checks of the LEF and Liberty views among them, except `make metal-spare-check` on the metal databases (below). The worst paths and what limits the clock are in [runs/worst_paths.rst](runs/worst_paths.rst).
 
 One of the project's own checks fails, and stands in `signoff/pending`: release 1.4's metal change leaves fewer whole spare clusters near the input unit and the controller, and `make metal-spare-check` now holds the clusters left whole to the plan's own reach of 25 um, a rule fixed before any change was made (a second change needs its spares as near as the first did). The farthest flip-flop lies 45.2 um from a complete cluster in the release 1.0 grade and 69.0 um in the faster grade, with 1,076 and 1,786 flip-flops beyond 25 um. Release 1.4's own figures had set the bound to 70 um from that measurement. A metal change cannot add clusters, so the miss stays with release 1.4, and the low-power base gives the I/O column twice as many clusters.
 
@@ -93,9 +98,9 @@ Known weaknesses, none of which fails a check:
 
 ## Building and testing
 
-The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the same sign-off checks of lock, design and bench on release 1.2's patched sources and on release 1.4's twice-patched sources, the new bench runs on release 1.3's RTL where each must fail (`make metal-bench-old`), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist; then the faster grade's flow to detailed placement with its floorplan check, early sign-off and equivalence check; and for the low-power base the sign-off checks of its sources with coverage and mutants, its planted bench faults (`make lp-bench-fault`) and its flow to detailed placement with the floorplan check, early sign-off and equivalence check. It took 53 minutes through `.ci/run` on a clean checkout of commit a67d161 on 15 cores, with an empty HOME, while a release run and two sign-off runs shared the machine (16 minutes on commit e267d56 before the base was added, beside one release run).
+The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the same sign-off checks of lock, design and bench on release 1.2's patched sources and on release 1.4's twice-patched sources, the new bench runs on release 1.3's RTL where each must fail (`make metal-bench-old`), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist; then the faster grade's flow to detailed placement with its floorplan check, early sign-off and equivalence check; and for the low-power base the sign-off checks of its sources with coverage and mutants, its planted bench faults (`make lp-bench-fault`), the unit bench of its SRAM wrapper in reset, access and shift with three planted faults (`make sram-gate`) and its flow to detailed placement with the floorplan check, early sign-off and equivalence check. It took 53 minutes through `.ci/run` on a clean checkout of commit a67d161 on 15 cores, with an empty HOME, while a release run and two sign-off runs shared the machine (16 minutes on commit e267d56 before the base was added, beside one release run).
 
-`make signoff` builds both grades side by side, each from the RTL to the frozen layout, the recovered layout, the ECO layout, the spare layout, the metal layout and the hand-off views of the recovered, the ECO, the spare and the metal database (`handoff`, `handoff_eco`, `handoff_spares` and `handoff_metal` in `build/flow` and `build/fast`), runs the whole sign-off of the five layouts with the release bars, and then the project's own checks on the recovered, the ECO, the spare and the metal database, the view checks, the spare checks and the equivalence of the ECO, spare and metal netlists with their RTL among them; then it compares the LEF of the faster grade, of both ECOs, of both spare and of both metal databases with release 1.0's; last it builds both grades of the low-power base side by side (`make lp-signoff-grade GRADE=lp` and `GRADE=lp_fast`: layout, views, sign-off with the release bars and the project's own checks into `build/lp` and `build/lp_fast`). One grade of the base takes about 40 minutes from the RTL to its spare database on 4 threads, and a sign-off run of it about 50 minutes beside other runs. `make final gds` builds release 1.0's frozen layout alone (about 4 minutes on 8 threads), `make recover recover-gds recover-views` its recovery and release 1.1's views (about 9 minutes), `make eco-synth eco-status eco-status-gds eco-views` its ECO and release 1.2's views (about 8 minutes), `make spares spares-gds spares-views` its spares and release 1.3's views (about 8 minutes), `make metal-synth metal-eco metal-eco-gds metal-views` its metal change and release 1.4's views (about 8 minutes, the stage itself under a minute), and `GRADE=fast` does the same for the faster grade in `build/fast`.
+`make signoff` runs two targets one after the other. `make signoff-releases` builds both grades side by side, each from the RTL to the frozen layout, the recovered layout, the ECO layout, the spare layout, the metal layout and the hand-off views of the recovered, the ECO, the spare and the metal database (`handoff`, `handoff_eco`, `handoff_spares` and `handoff_metal` in `build/flow` and `build/fast`), runs the whole sign-off of the five layouts with the release bars, and then the project's own checks on the recovered, the ECO, the spare and the metal database, the view checks, the spare checks and the equivalence of the ECO, spare and metal netlists with their RTL among them; then it compares the LEF of the faster grade, of both ECOs, of both spare and of both metal databases with release 1.0's. `make signoff-base` builds release 1.0's reference abstract (`make recover-views`) and then both grades of the low-power base side by side (`make lp-signoff-grade GRADE=lp` and `GRADE=lp_fast`: layout, views, sign-off with the release bars and the project's own checks into `build/lp` and `build/lp_fast`). In release 2.0's run the two parts ran side by side from one checkout, the second started once the first had built release 1.0's layouts and views (4 hours 23 minutes and 1 hour 53 minutes; [runs/release_2_0.rst](runs/release_2_0.rst)); run so, four sign-off runs of 8 jobs can meet, and the machine of that run had 16 GB of swap beside its 47 GB of memory. One grade of the base takes about 40 minutes from the RTL to its spare database on 4 threads, and a sign-off run of it about 50 minutes beside other runs. `make final gds` builds release 1.0's frozen layout alone (about 4 minutes on 8 threads), `make recover recover-gds recover-views` its recovery and release 1.1's views (about 9 minutes), `make eco-synth eco-status eco-status-gds eco-views` its ECO and release 1.2's views (about 8 minutes), `make spares spares-gds spares-views` its spares and release 1.3's views (about 8 minutes), `make metal-synth metal-eco metal-eco-gds metal-views` its metal change and release 1.4's views (about 8 minutes, the stage itself under a minute), and `GRADE=fast` does the same for the faster grade in `build/fast`.
 
 The project needs the `signoff` command, Verilator, OpenROAD, KLayout with its Python module, ImageMagick for the pictures, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Synthesis, place and route, the simulator and the equivalence checker are named, with their versions and the step each one runs, in [tools/README.rst](tools/README.rst).
 
