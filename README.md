@@ -1,6 +1,6 @@
 # Rubicon-ROT
 
-Rubicon-ROT is one channel of the image registration stage of a reticle-inspection chip. It rotates and translates 64 x 64 tiles of 12-bit pixels by three one-dimensional shears, each done as a 64-point FFT, a phase ramp and an inverse FFT, and returns trimmed 56 x 56 tiles on AXI4-Stream. Its parameters arrive on a register ring that runs through the 24 channels of the chip, and its `STATUS` register reports commits, resets, from release 1.2 tiles that were cut short and from release 1.4 beats whose TLAST was out of place. The block is hardened flat in ASAP7 with eight 256 x 128 SRAMs on a 354.24 x 88.56 um outline, in two speed grades of the same RTL, outline and pins: release 1.0 at 1.0625 GHz (941 ps) and the faster grade at 1.125 GHz (888 ps), with 44,074 and 44,885 standard cells, 708 of them spare cells for metal-only fixes, of which release 1.4's metal-only change uses 37 and 45. Release 2.0 is a new base of both grades with release 1.4's function, in which each SRAM is clocked only in the cycles in which it is accessed: it cuts the power at TT on the sign-off workload from 78.57 to 58.60 mW and from 83.19 to 62.34 mW, with 45,456 and 44,736 placed cells, 768 of them spare cells.
+Rubicon-ROT is one channel of the image registration stage of a reticle-inspection chip. It rotates and translates 64 x 64 tiles of 12-bit pixels by three one-dimensional shears, each done as a 64-point FFT, a phase ramp and an inverse FFT, and returns trimmed 56 x 56 tiles on AXI4-Stream. Its parameters arrive on a register ring that runs through the 24 channels of the chip, and its `STATUS` register reports commits, resets, from release 1.2 tiles that were cut short and from release 1.4 beats whose TLAST was out of place. The block is hardened flat in ASAP7 with eight 256 x 128 SRAMs on a 354.24 x 88.56 um outline, in two speed grades of the same RTL, outline and pins: release 1.0 at 1.0625 GHz (941 ps) and the faster grade at 1.125 GHz (888 ps). Release 1.4 has 44,074 and 44,885 standard cells, 708 of them spare cells for metal-only fixes, of which its metal-only change uses 37 and 45. Release 2.0 is a new base of both grades with release 1.4's function, in which each SRAM is clocked only in the cycles in which it is accessed: it cuts the power at TT on the sign-off workload from 78.57 to 58.60 mW and from 83.19 to 62.34 mW, with 45,456 and 44,736 placed cells, 768 of them spare cells.
 
 ![Routed layout of the faster grade's low-power base, delivered in release 2.0, with a white ring around each SRAM clock gate (release run of release 2.0)](doc/images/gates_lp_fast.png)
 
