@@ -98,7 +98,7 @@ Known weaknesses, none of which fails a check:
 
 ## Building and testing
 
-The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the same sign-off checks of lock, design and bench on release 1.2's patched sources and on release 1.4's twice-patched sources, the new bench runs on release 1.3's RTL where each must fail (`make metal-bench-old`), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist; then the faster grade's flow to detailed placement with its floorplan check, early sign-off and equivalence check; and for the low-power base the sign-off checks of its sources with coverage and mutants, its planted bench faults (`make lp-bench-fault`), the unit bench of its SRAM wrapper in reset, access and shift with three planted faults (`make sram-gate`) and its flow to detailed placement with the floorplan check, early sign-off and equivalence check. It took 53 minutes through `.ci/run` on a clean checkout of commit a67d161 on 15 cores, with an empty HOME, while a release run and two sign-off runs shared the machine (16 minutes on commit e267d56 before the base was added, beside one release run).
+The test command is `make test`. It runs the model tests, the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the same sign-off checks of lock, design and bench on release 1.2's patched sources and on release 1.4's twice-patched sources, the new bench runs on release 1.3's RTL where each must fail (`make metal-bench-old`), the flow from synthesis to detailed placement with its floorplan check, the early sign-off on the placed DEF, the line-latency, four-state and scan shift checks, and the equivalence check of the placed netlist; then the faster grade's flow to detailed placement with its floorplan check, early sign-off and equivalence check; and for the low-power base the sign-off checks of its sources with coverage and mutants, its planted bench faults (`make lp-bench-fault`), the unit bench of its SRAM wrapper in reset, access and shift with three planted faults (`make sram-gate`) and its flow to detailed placement with the floorplan check, early sign-off and equivalence check. It took 32 minutes through `.ci/run` on a clean checkout of commit 2acd971 on 15 cores, with an empty HOME and nothing else running (53 minutes on commit a67d161 beside a release run and two sign-off runs).
 
 `make signoff` runs two targets one after the other. `make signoff-releases` builds both grades side by side, each from the RTL to the frozen layout, the recovered layout, the ECO layout, the spare layout, the metal layout and the hand-off views of the recovered, the ECO, the spare and the metal database (`handoff`, `handoff_eco`, `handoff_spares` and `handoff_metal` in `build/flow` and `build/fast`), runs the whole sign-off of the five layouts with the release bars, and then the project's own checks on the recovered, the ECO, the spare and the metal database, the view checks, the spare checks and the equivalence of the ECO, spare and metal netlists with their RTL among them; then it compares the LEF of the faster grade, of both ECOs, of both spare and of both metal databases with release 1.0's. `make signoff-base` builds release 1.0's reference abstract (`make recover-views`) and then both grades of the low-power base side by side (`make lp-signoff-grade GRADE=lp` and `GRADE=lp_fast`: layout, views, sign-off with the release bars and the project's own checks into `build/lp` and `build/lp_fast`). In release 2.0's run the two parts ran side by side from one checkout, the second started once the first had built release 1.0's layouts and views (4 hours 23 minutes and 1 hour 53 minutes; [runs/release_2_0.rst](runs/release_2_0.rst)); run so, four sign-off runs of 8 jobs can meet, and the machine of that run had 16 GB of swap beside its 47 GB of memory. One grade of the base takes about 40 minutes from the RTL to its spare database on 4 threads, and a sign-off run of it about 50 minutes beside other runs. `make final gds` builds release 1.0's frozen layout alone (about 4 minutes on 8 threads), `make recover recover-gds recover-views` its recovery and release 1.1's views (about 9 minutes), `make eco-synth eco-status eco-status-gds eco-views` its ECO and release 1.2's views (about 8 minutes), `make spares spares-gds spares-views` its spares and release 1.3's views (about 8 minutes), `make metal-synth metal-eco metal-eco-gds metal-views` its metal change and release 1.4's views (about 8 minutes, the stage itself under a minute), and `GRADE=fast` does the same for the faster grade in `build/fast`.
 
