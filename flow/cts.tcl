@@ -106,6 +106,39 @@ proc parent_net {net} {
   return NULL
 }
 
+# point a fraction of the way from one point to another (in um); a point over a macro or its halo is moved along x
+# to that macro's edge on the side of the first point, since only the channels and the core between the macros
+# hold cells
+proc sram_buffer_along {from to fraction} {
+  global macro_master macro_halo
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+  set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}] \
+      [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] \
+      [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]]
+  }
+  # a move can land on the next macro's halo, so the search repeats until the point is clear
+  for {set round 0} {$round < [llength $boxes]} {incr round} {
+    set moved 0
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        set x [expr {$x0 < $x ? $left - 1.0 : $right + 1.0}]
+        set moved 1
+      }
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
+
 set ungated [dict create]
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
@@ -150,19 +183,26 @@ dict for {buffer pins} $sram_pins {
   }
   set location [list [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]] \
     [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]]
-  if {[info exists sram_clock_buffer_at] && $sram_clock_buffer_at eq "driver"} {
+  if {[info exists sram_clock_buffer_at] && $sram_clock_buffer_at ne "pins"} {
     foreach iterm [[$block findNet $branch] getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set driver [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       }
+    }
+    if {$sram_clock_buffer_at eq "driver"} {
+      set location $driver
+    } else {
+      # a fraction of the way from the branch's driver to its loads: the buffer then splits the long wire to the
+      # channel, and the buffers of the four branches stand apart along their own routes rather than at the root
+      set location [sram_buffer_along $driver $location $sram_clock_buffer_at]
     }
   }
   if {$sram_clock_buffer ne ""} {
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $names] -location $location \
       -buffer_name ${buffer}_sram_clkbuf -net_name ${buffer}_sram_clk
   }
-  puts "$buffer: SRAM clocks on $branch, above [dict get $votes $branch] of its registers"
+  puts "$buffer: SRAM clocks on $branch, above [dict get $votes $branch] of its registers, buffer at $location um"
 }
 detailed_placement
 foreach gate $sram_gates {

@@ -78,6 +78,8 @@ foreach clock {clk ring_clk} {
   set budget [expr {$skew_budget_share * $period}]
   set latencies {}
   set macro_latencies {}
+  set group_latencies [dict create]
+  set group_macro_latencies [dict create]
   set slew_max 0.0
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set early [get_property $pin arrival_min_rise]
@@ -88,10 +90,13 @@ foreach clock {clk ring_clk} {
     }
     set latency [expr {($early + $late) / 2.0}]
     set slew_max [expr {max($slew_max, [get_property $pin slew_max_rise])}]
+    set group [lindex [split [get_full_name [$pin instance]] .] 0]
     if {[get_property [$pin instance] ref_name] eq $macro_master} {
       lappend macro_latencies $latency
+      dict lappend group_macro_latencies $clock,$group $latency
     } else {
       lappend latencies $latency
+      dict lappend group_latencies $clock,$group $latency
     }
   }
   if {![llength $latencies]} {
@@ -115,7 +120,53 @@ foreach clock {clk ring_clk} {
     puts $report [format "%-10s %6d SRAM clock pins, mean %.1f ps, %.1f ps ahead of the registers" \
       $clock [llength $macro_latencies] $macro_mean [expr {$mean - $macro_mean}]]
   }
+
+  # each buffer's SRAMs against its own registers
+  dict for {key values} $group_macro_latencies {
+    if {![dict exists $group_latencies $key]} continue
+    set own [dict get $group_latencies $key]
+    set macro_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    puts $report [format "%-10s %-12s %d SRAM clock pins, mean %.1f ps, %.1f ps ahead of its %d registers" \
+      $clock [lindex [split $key ,] 1] [llength $values] $macro_mean [expr {$own_mean - $macro_mean}] [llength $own]]
+  }
 }
+
+# SRAM inputs behind a hold buffer
+# a pin counts when a buffer named by hold repair stands anywhere on the chain of buffers and inverters before it
+set held_pins 0
+set held_nets [dict create]
+set driven_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set held 0
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+      if {[string match hold* [$driver getName]]} {
+        set held 1
+        if {$depth == 0} {
+          dict set driven_nets [$net getName] 1
+        }
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$held} {
+      incr held_pins
+      dict set held_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+puts $report "SRAM input nets driven by a hold buffer: [dict size $driven_nets]"
+puts $report "SRAM input pins with a hold buffer on the buffers and inverters before them: $held_pins on [dict size $held_nets] nets"
 
 foreach failure $failures {
   puts $report "FAIL: $failure"
