@@ -35,10 +35,17 @@ include eco/eco.mk
 include tb_lp/lp_bench.mk
 include scripts/spares.mk
 
-.PHONY: test test-fast test-lp signoff-ci-lp signoff-releases signoff-base signoff-lp-grade signoff-lp-fast-grade model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image
+.PHONY: test test-releases test-fast test-lp test-lp-fast test-base-sources signoff-ci-lp signoff-ci-lp-fast signoff-releases signoff-base signoff-lp-grade signoff-lp-fast-grade model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image abstract-reference abstract-reference-check
 
-# checks of every landing
-test: model-test signoff-ci signoff-ci-eco signoff-ci-metal metal-bench-old signoff-ci-lp lp-bench-fault sram-gate place_detail check_floorplan check_floorplan_test early checks equivalence test-fast test-lp
+# checks of every landing, on the delivered design: both grades of the low-power base
+# the sources' checks and the two flows run side by side, each sign-off run with half the jobs
+test: model-test lp-src
+	$(MAKE) --no-print-directory -O -j 3 -k test-base-sources test-lp test-lp-fast SIGNOFF_JOBS=6 THREADS=6
+
+test-base-sources: signoff-ci-lp signoff-ci-lp-fast lp-bench-fault sram-gate check_floorplan_test
+
+# checks of releases 1.0 to 1.4 that the delivered base no longer needs on every landing
+test-releases: model-test signoff-ci signoff-ci-eco signoff-ci-metal metal-bench-old place_detail check_floorplan early checks equivalence test-fast
 
 # the faster grade's flow through placement, its floorplan check, early sign-off and the placed netlist's equivalence
 test-fast:
@@ -66,24 +73,26 @@ signoff-ci-eco: eco-src
 signoff-ci-metal: metal-src
 	signoff run signoff/rubicon_rot_metal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-metal
 
-# and on the low-power base's RTL and bench, with its coverage and mutants
+# and on the low-power base's RTL and bench in both grades, with coverage and mutants
 signoff-ci-lp: lp-src
 	signoff run signoff/rubicon_rot_lp.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp
 
-# the base's flow through placement, its floorplan check, early sign-off and the placed netlist's equivalence
+signoff-ci-lp-fast: lp-src
+	signoff run signoff/rubicon_rot_lp_fast.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-fast
+
+# each grade of the base through placement, its floorplan check, early sign-off and the placed netlist's equivalence
 test-lp:
 	$(MAKE) --no-print-directory GRADE=lp place_detail check_floorplan early equivalence
+
+test-lp-fast:
+	$(MAKE) --no-print-directory GRADE=lp_fast place_detail check_floorplan early equivalence
 
 # constraints and taps on the placed layout
 early: place_detail
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place_detail.def --out build/signoff/$(SIGNOFF_NAME)-early
 
-# release 2.0 from a clean checkout: releases 1.0 to 1.4 (make signoff-releases), then the low-power base of both
-# grades (make signoff-base); each part fits well within six hours alone, and the two may run side by side from one
-# checkout once the first has begun its first sign-off run (see the README)
-signoff:
-	@mkdir -p build
-	$(MAKE) --no-print-directory -k signoff-releases signoff-base
+# the delivered design: both grades of the low-power base from the RTL to GDS, views, sign-off and own checks
+signoff: signoff-base
 
 # every level of both speed grades: for each, the frozen layout to GDS, its threshold-voltage recovery, the functional
 # ECO of release 1.2 on the recovered database, the spare cells of release 1.3 on the ECO database, the metal-only ECO
@@ -93,9 +102,10 @@ signoff:
 # the two grades run side by side, each with its own build folder and sign-off runs of 8 jobs
 signoff-releases:
 	@mkdir -p build
+	$(MAKE) --no-print-directory -k test-releases; echo $$? > build/signoff.status
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory metal-src
-	$(MAKE) --no-print-directory -j 2 -k signoff-release-1.0 signoff-fast; echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory -j 2 -k signoff-release-1.0 signoff-fast; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k recover-lef-compare GRADE=fast; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k eco-lef-compare GRADE=; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k eco-lef-compare GRADE=fast; echo $$? >> build/signoff.status
@@ -103,20 +113,31 @@ signoff-releases:
 	$(MAKE) --no-print-directory -k spares-lef-compare GRADE=fast; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k lef-compare GRADE=; echo $$? >> build/signoff.status
 	$(MAKE) --no-print-directory -k lef-compare GRADE=fast; echo $$? >> build/signoff.status
-	@cat build/signoff.status | tr '\n' ' '; echo '(both grades; pins of the faster grade, of both ECOs, of both spare and of both metal databases against release 1.0)'
+	$(MAKE) --no-print-directory abstract-reference-check GRADE=; echo $$? >> build/signoff.status
+	@cat build/signoff.status | tr '\n' ' '; echo '(checks of the sources and placed layouts; both grades; pins of the faster grade, of both ECOs, of both spare and of both metal databases against release 1.0; release 1.0 abstract against its committed copy)'
 	@! grep -q -v '^0$$' build/signoff.status
 
-# both grades of release 2.0's low-power base side by side, each through its layout, views, sign-off and own checks;
-# release 1.0's abstract, against which each base's abstract is compared, is built first with the views of release
-# 1.0's recovered database (the same files that make signoff-releases builds, so a side-by-side run starts this part
-# after that one's layouts)
+# both grades of the low-power base side by side, each through its layout, views, sign-off and own checks
 signoff-base:
 	@mkdir -p build
-	$(MAKE) --no-print-directory recover-views GRADE=; echo $$? > build/signoff_base.status
 	$(MAKE) --no-print-directory lp-src
-	$(MAKE) --no-print-directory -j 2 -k signoff-lp-grade signoff-lp-fast-grade; echo $$? >> build/signoff_base.status
-	@cat build/signoff_base.status | tr '\n' ' '; echo '(release 1.0 abstract; both grades of the low-power base)'
+	$(MAKE) --no-print-directory -j 2 -k signoff-lp-grade signoff-lp-fast-grade; echo $$? > build/signoff_base.status
+	@cat build/signoff_base.status | tr '\n' ' '; echo '(both grades of the low-power base)'
 	@! grep -q -v '^0$$' build/signoff_base.status
+
+# release 1.0's abstract, which every later abstract must equal, is kept in the repository so that the base's
+# sign-off needs none of release 1.0's layout; make signoff-releases checks the copy against the rebuilt abstract
+ABSTRACT_REFERENCE := views/release_1_0/$(TOP).lef
+
+abstract-reference: recover-views
+	@mkdir -p $(dir $(ABSTRACT_REFERENCE))
+	{ echo "# release 1.0's abstract, generated by 'make abstract-reference' from build/flow/handoff/$(TOP).lef; do not edit"; \
+	  grep -v '^#' build/flow/handoff/$(TOP).lef; } > $(ABSTRACT_REFERENCE)
+
+abstract-reference-check: recover-views
+	grep -v '^#' build/flow/handoff/$(TOP).lef | cmp - <(grep -v '^#' $(ABSTRACT_REFERENCE))
+	$(PYTHON) scripts/lef_check.py lef build/flow/handoff/$(TOP).lef $(ABSTRACT_REFERENCE)
+	@echo "PASS abstract-reference-check: release 1.0's rebuilt abstract equals $(ABSTRACT_REFERENCE)"
 
 signoff-release-1.0:
 	$(MAKE) --no-print-directory signoff-grade GRADE=

@@ -3,7 +3,7 @@
 .PHONY: view-checks lef-check lef-compare lef-faults lef-check-fault lef-compare-fault
 
 VIEW_CHECK_DIR ?= $(FLOW_DIR)/view_checks
-RELEASE_1_0_LEF ?= build/flow/handoff/$(TOP).lef
+RELEASE_1_0_LEF ?= views/release_1_0/$(TOP).lef
 
 view-checks: lef-check liberty-check
 
