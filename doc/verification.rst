@@ -438,3 +438,110 @@ The two bit 4 faults pass release 1.4's own runs, so the new test closes a gap o
      - read data after shift differs from the model
    * - gate not held open in reset
      - no edge in a cycle of reset with the chip enable low, and the assertion
+
+Known weaknesses
+----------------
+
+Every known weakness and miss of the releases is listed here with its reason. The first is a miss of one of the project's own checks and is pending. None of the others fails a check.
+
+Miss of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+Reach of the spares left by release 1.4's metal change (``metal_spare_reach``, pending)
+   Release 1.4's metal change leaves fewer whole spare clusters near the input unit and the controller. ``make metal-spare-check`` holds the clusters left whole to the plan's own reach of 25 um, a rule fixed before any change was made, because a second change needs its spares as near as the first did. The farthest flip-flop lies 45.2 um from a complete cluster in the release 1.0 grade and 69.0 um in the faster grade, with 1,076 and 1,786 flip-flops beyond 25 um, so the check fails on both metal databases and ``make signoff-releases`` exits 2. Release 1.4's own figures had set the bound at 70 um from that measurement. The miss is release 1.4's and stands in ``signoff/pending``. A metal change cannot add clusters, so it stays with release 1.4, and the low-power base gives the I/O column twice as many clusters.
+
+Kit and models
+~~~~~~~~~~~~~~
+
+SRAM views typical only
+   The kit's SRAM has a typical timing and power view only, so the block carries a 10% derate on the SRAMs at every corner, and every figure that depends on the SRAMs' timing or power, leakage among them, is an estimate.
+
+One set of extraction rules
+   The ASAP7 kit has one set of extraction rules, so the slow and the fast hand-off SPEF carry the same extraction.
+
+No antenna check
+   The kit has no antenna rules, so sign-off's ``antenna`` item is not applicable in every release.
+
+Testbench and simulation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Surviving mutant of the command queue
+   One mutant of the engine's command queue survives in every release, the low-power base included. It changes only a comparison whose result cannot differ while at most three lines are in the engine (section Testbench and mutants), so no test at the ports can see it.
+
+Assertions held off in random-start runs
+   The testbench's random-start runs hold the RTL's own assertions off until the reset has reached the design, because they would otherwise judge random state.
+
+Phase of the ring reset
+   The bench drives ``ring_rst_n`` at a phase that can fall on a rising ``ring_clk`` edge. Both simulators resolve it the same way, and the race is left as it is.
+
+Scan shift without delays
+   The scan shift simulation runs without delays. A zero-delay race between flip-flops on different branches of the clock would show as a change of the simulated length against the traced one, and the hold timing of the chains is left to sign-off's timing in shift mode.
+
+``STATUS`` bit 3 during a ``clk`` reset
+   A cut accepted in the two ``clk`` cycles before a ``clk`` reset takes effect sets the flag until the reset clears it, so the bench treats bit 3 as free during a ``clk`` reset.
+
+One-period pulse of ``STATUS`` bit 4
+   A commit taken at the beat right after a beat with TLAST out of place clears bit 4 one ``clk`` period after it was set. The base's bench patch tests that case at the ports on release 1.4's RTL and on the base, but whether a ``STATUS`` read catches the pulse depends on the phase of ``ring_clk``, so the test accepts either value up to the third ``ring_clk`` edge after the take.
+
+Planted TLAST faults at one period
+   The planted faults of release 1.4's bench ran at 941 ps in the simulator only, and the 32-point bench does not run on the patched copies. The sign-off bench runs the two runs that the bit 3 and bit 4 tests have in common at both periods in Verilator. The mapping onto spares is shown right by sign-off's ``equiv`` and ``rtl``, not by faults planted in the metal netlist.
+
+Bit 4 prediction of the framing run
+   The framing run drives TLAST out of place on purpose and reads no ``STATUS``, so its prediction of bit 4 is never compared with a reply.
+
+Shift of the base's SRAM gates
+   The top-level bench never raises ``scan_en``. The SRAM gates in shift are simulated only by the wrapper's unit bench (``make sram-gate``), and sign-off sets aside the mutants that show only in shift.
+
+Equivalence
+~~~~~~~~~~~
+
+Registers compared by behaviour
+   The equivalence check compares registers by behaviour, not one to one. The reference and the netlist have the same state bits, but the checker ended inconclusive when asked to pair them (document "Tools", section Notes).
+
+Clones in the metal netlist
+   The equivalence checker found no partner for a spare flip-flop that clones an existing register and ended inconclusive on the literal metal netlist. It proves a copy in which the used spares carry their registers' names and each clone's loads are moved to its register (section Release 1.4 metal-only ECO). Sign-off's ``equiv`` and ``rtl`` compare the literal netlist, clones included.
+
+Layout and flow
+~~~~~~~~~~~~~~~
+
+DRC on samples of the die
+   The drc deck of the sign-off command checks windows sampled from the die, not all of it, so a violation outside the sampled windows would not be seen.
+
+Corners not timed inside the stages
+   Inside the recovery, hold at SS and setup at TT and FF are not timed, inside the ECO stage neither is shift mode, and the spare and metal stages do not time TT. Only sign-off checks them.
+
+Joint inputs in the flow's timer
+   The flow's own timer takes gate inputs that carry one signal as switching together, so its hold repair reads such paths up to 21 ps harsher than sign-off, which costs only hold buffers. Only the views are written with that setting off (document "Tools", section Notes).
+
+Thresholds of the metal stage
+   The metal stage picks taps, clones and leaves by its own timer's slack, which reads some paths harsher than sign-off. Its thresholds (100 ps for a tap, 30 ps for a leaf) were set from the faster grade's first runs.
+
+Reasons for nets moved by the spare stage
+   The reason given for each existing net that the spare stage's router moved rests on its distance to the new cells and wires, since the router reports only counts of violations. Two nets of the faster grade lie 0.14 and 0.17 um from the nearest spare, and three of its clock leaf nets moved their wires with pins and buffers unchanged (run record "Spare cells"). Release 1.2's gap of five nets in each grade was traced the same way.
+
+M4 jogs of the tie nets
+   The tie nets run on M1 to M3, but about half of them also take short M4 jogs, because the spare stage gives them no layer bound of their own.
+
+Spare check by totals
+   The spare check counts clusters and cells per region but judges only the totals. The I/O column's clusters are found in each grade's layout, so a spare name can stand at another place in the other grade.
+
+Hold buffers on SRAM nets of the faster base
+   The faster grade's low-power base keeps hold buffers on 3 SRAM write-data nets, which the clock tree stage added against its placement estimate. Its routed layout was not timed without them. The release 1.0 grade's base has none, like release 1.4.
+
+Reach of the base's spares after a change
+   The low-power base has 10 spare clusters in the I/O column in place of 5, but whether a second change of release 1.4's size keeps every flip-flop within 25 um of a complete cluster was not shown, since no change was made on the base.
+
+IR drop of the low-power base
+   The static IR drop of the base rose to 1.08% and 1.29% from release 1.4's 0.78% and 0.83%, although the power fell. The worst node of each grade lies at the SRAM branches' ``BUFx12`` buffers, which release 2.0's clock tree stage sets beside their driver at the clock root, side by side (run record "Low-power base", section Sign-off). Spreading them was not tried in release 2.0. The drop stays under half the 3% limit.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Liberty check at one point of each table
+   The Liberty check compares each arc at one point of its tables only, zero input slew and the 5 fF output load of the constraints. The port arcs of releases 1.1 to 1.4 were not compared with each other one by one, and each release's views are held to flat timing of their own database.
+
+No OCV derate on clock-to-output arcs
+   The clock-to-output arcs of the Liberty views carry no OCV derate, so the parent's own cell-delay derate must reach the block (integration notes, section Timing views).
+
+M9 straps joined in twos
+   The power grid joins the M9 straps of a net only in twos through M8, so the parent must strap over every M9 pin (integration notes, section Power).
