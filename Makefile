@@ -81,11 +81,12 @@ signoff-ci-lp-fast: lp-src
 	signoff run signoff/rubicon_rot_lp_fast.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-fast
 
 # each grade of the base through placement, its floorplan check, early sign-off and the placed netlist's equivalence
+# one job each, since the placed netlist that the equivalence check reads has no rule of its own
 test-lp:
-	$(MAKE) --no-print-directory GRADE=lp place_detail check_floorplan early equivalence
+	$(MAKE) --no-print-directory -j 1 GRADE=lp place_detail check_floorplan early equivalence
 
 test-lp-fast:
-	$(MAKE) --no-print-directory GRADE=lp_fast place_detail check_floorplan early equivalence
+	$(MAKE) --no-print-directory -j 1 GRADE=lp_fast place_detail check_floorplan early equivalence
 
 # constraints and taps on the placed layout
 early: place_detail
