@@ -40,7 +40,7 @@ include scripts/spares.mk
 # checks of every landing, on the delivered design: both grades of the low-power base
 # the sources' checks and the two flows run side by side, each sign-off run with half the jobs
 test: model-test lp-src
-	$(MAKE) --no-print-directory -O -j 3 -k test-base-sources test-lp test-lp-fast SIGNOFF_JOBS=6 THREADS=6
+	$(MAKE) --no-print-directory -O -j 3 -k test-base-sources test-lp test-lp-fast SIGNOFF_JOBS=6
 
 test-base-sources: signoff-ci-lp signoff-ci-lp-fast lp-bench-fault sram-gate check_floorplan_test
 
