@@ -6,7 +6,7 @@ Rubicon-ROT is delivered as a hard block in two speed grades, release 1.0 at 941
 Views
 -----
 
-In release 2.0 the delivered database of each grade is its low-power base's spare database, whose views ``make lp-views GRADE=lp`` and ``make lp-views GRADE=lp_fast`` write into ``build/lp/handoff_lp`` and ``build/lp_fast/handoff_lp`` (section Release 2.0 below says what differs). In release 1.4 the delivered database of each grade was its metal database (:doc:`specification`, section Metal-only ECO), release 1.3's spare database (section Spare cells) with ``STATUS`` bit 4 built from its spare cells in metal alone. ``make views`` writes its hand-off views into ``build/flow/handoff_metal``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_metal``, each with a spare map ``rubicon_rot_spare_map.tsv`` that marks the spares used and what remains per region (``make metal-views``). ``make spares-views`` still writes release 1.3's views into ``handoff_spares``, ``make eco-views`` release 1.2's into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all eight sets. The figures below are those of the release run of both grades (run record "Release 1.4") unless a section names another.
+In release 2.1, as in release 2.0, the delivered database of each grade is its low-power base's spare database, whose views ``make lp-views GRADE=lp`` and ``make lp-views GRADE=lp_fast`` write into ``build/lp/handoff_lp`` and ``build/lp_fast/handoff_lp`` (sections Release 2.0 and Release 2.1 below say what differs). In release 1.4 the delivered database of each grade was its metal database (:doc:`specification`, section Metal-only ECO), release 1.3's spare database (section Spare cells) with ``STATUS`` bit 4 built from its spare cells in metal alone. ``make views`` writes its hand-off views into ``build/flow/handoff_metal``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_metal``, each with a spare map ``rubicon_rot_spare_map.tsv`` that marks the spares used and what remains per region (``make metal-views``). ``make spares-views`` still writes release 1.3's views into ``handoff_spares``, ``make eco-views`` release 1.2's into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all eight sets. The figures below are those of the release run of both grades (run record "Release 1.4") unless a section names another.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +265,28 @@ Release 2.0 is a new base of both grades, the low-power base (:doc:`specificatio
      - the same arcs and port budgets; the figures are the base's own
    * - outline, pins, power pins
      - unchanged: ``make lp-lef-compare`` compares each grade's abstract of the base with release 1.0's
+
+Release 2.1
+-----------
+
+Release 2.1 lays both grades of the low-power base out again with the four buffers of the SRAM clock branches placed halfway between each branch's driver and the clock gates of its two SRAMs, where release 2.0 set all of them beside their drivers at the clock root (run record "SRAM clock branches of the base"). RTL, constraints, floorplan, pins, power grid, scan, threshold-voltage recovery and spare plan are those of release 2.0, and so are the port budgets, the function and the power goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.1 against release 2.0
+   * - function, ports, pins, power pins
+     - unchanged. ``make lp-lef-compare`` finds each grade's abstract equal to release 1.0's, and each netlist is proved equal to the base's RTL
+   * - clocks
+     - the same branch nets, levels and gates. ``clk`` skew at SS is 33.8 ps in the release 1.0 grade (26.1 ps before, limit 47.0 ps) and 19.9 ps in the faster grade (19.2 ps, limit 44.4 ps). The SRAMs are clocked 79.6 and 115.2 ps ahead of their registers at SS (73.3 and 94.9 ps before)
+   * - static IR drop
+     - 0.75% and 0.78% with ideal supplies at the M9 pins (1.08% and 1.29% before), so the parent has about 2.2% of the 3% left for its own grid
+   * - power
+     - 58.59 and 62.17 mW at TT on the sign-off workload, leakage 1.053 and 1.056 mW
+   * - netlist and placement
+     - new from the clock tree on: clock tree, repair and hold buffers have other names and places, and no hold buffer stands before an SRAM input. Scan patterns must be made from release 2.1's netlist, and a later metal change must use release 2.1's spare map, since the spare stage ran again (64 clusters, 768 cells)
+   * - timing views
+     - the same arcs and port budgets, with release 2.1's own figures
+

@@ -599,7 +599,7 @@ The enable reaches the gate by the same logic as the chip enable reaches the mac
 Clock tree
 ~~~~~~~~~~
 
-The gate drives the macro's 25 fF clock pin over a few micrometres, and its delay on that load decides how much of the SRAMs' lead is left (section Clocking). At SS the RTL's ``ICGx1`` took 197 ps, ``ICGx3`` 88 ps, the largest RVT gate ``ICGx8DC`` 49 ps and its LVT twin 38 ps, so the flow's clock tree stage sizes each SRAM gate to ``ICGx8DC_ASAP7_75t_L``. It hangs the two gates of a buffer, where release 1.0 hung the two macros, on their own ``BUFx12`` on the net four levels above the leaves that clock most of the buffer's registers, one level higher than before, to make up for the gate's delay. The ``BUFx12`` stands beside that net's driver, so that the wire to the channel loads only the new buffer and not the branch above the registers. The stage puts each gate into its buffer's channel beside its macro's clock pin, in the row below the pin and just past the macro's halo, and holds it there while the cells around it are legalised. Left to the placer, two gates of the faster grade's ``INT_2`` had stood over the other SRAM, 11 um from their pins.
+The gate drives the macro's 25 fF clock pin over a few micrometres, and its delay on that load decides how much of the SRAMs' lead is left (section Clocking). At SS the RTL's ``ICGx1`` took 197 ps, ``ICGx3`` 88 ps, the largest RVT gate ``ICGx8DC`` 49 ps and its LVT twin 38 ps, so the flow's clock tree stage sizes each SRAM gate to ``ICGx8DC_ASAP7_75t_L``. It hangs the two gates of a buffer, where release 1.0 hung the two macros, on their own ``BUFx12`` on the net four levels above the leaves that clock most of the buffer's registers, one level higher than before, to make up for the gate's delay. The ``BUFx12`` stands halfway from that net's driver to the two gates, off the macros, so that it splits the wire to the channel in two: the half beyond it loads only the new buffer, and the half before it adds little to the branch above the registers. In release 2.0 the buffer stood beside the driver, which put all four at the clock root, where they raised the static drop to 1.29%, and left the whole wire behind one buffer, whose placement estimate drew hold buffers onto SRAM inputs (run record "SRAM clock branches of the base"). The stage puts each gate into its buffer's channel beside its macro's clock pin, in the row below the pin and just past the macro's halo, and holds it there while the cells around it are legalised. Left to the placer, two gates of the faster grade's ``INT_2`` had stood over the other SRAM, 11 um from their pins.
 
 .. list-table:: Trials on the first placed database of the release 1.0 grade, routed, clock report at SS
    :header-rows: 1
@@ -636,7 +636,7 @@ The gate drives the macro's 25 fF clock pin over a few micrometres, and its dela
      - 8
      - +28.2
 
-With the new buffer beside the pins, the wire from a branch high in the tree to the channel's north end slowed every register under that branch, by up to 50 ps. The lead shrinks at the fast corner, where the SRAMs' 50 ps hold does not, so the fast corner decides the hold at the SRAM inputs: on the delivered bases it is 73.3, 48.5 and 33.5 ps at SS, TT and FF in the release 1.0 grade and 94.9, 59.8 and 38.9 ps in the faster grade. Release 1.4's layouts have no hold buffer on an SRAM net, and neither has the release 1.0 grade's base. The faster grade's base has buffers on 3 write-data nets, which the clock tree stage inserted against its placement estimate, so there the SRAMs' hold is met by skew on every other input and by those buffers on these. Whether its routed layout still needs them was not timed.
+With the new buffer beside the pins, the wire from a branch high in the tree to the channel's north end slowed every register under that branch, by up to 50 ps. The lead shrinks at the fast corner, where the SRAMs' 50 ps hold does not, so the fast corner decides the hold at the SRAM inputs: on the bases of release 2.0 it was 73.3, 48.5 and 33.5 ps at SS, TT and FF in the release 1.0 grade and 94.9, 59.8 and 38.9 ps in the faster grade. In release 2.1 the lead is 79.6, 54.0 and 38.8 ps at SS, TT and FF in the release 1.0 grade and 115.2, 78.4 and 56.8 ps in the faster grade, and no hold buffer stands before an SRAM input in either grade, so the SRAMs' hold is met by skew alone, as in release 1.4.
 
 Spares
 ~~~~~~

@@ -250,3 +250,21 @@ Each run that decided something about the layout has a record in this folder. Th
      - 0
      - 18,195 and 18,199 (base)
      - release 2.0, both grades of the low-power base from a clean checkout; releases 1.0 to 1.4 rebuilt
+   * - :doc:`sram_clock_branches`, release 1.0 grade
+     - sign-off
+     - +9.7
+     - 0
+     - +9.5 (FF)
+     - no overflow (4 gcell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 18,195
+     - SRAM branch buffers halfway to their gates: IR drop 1.08% to 0.75%, no hold buffer before an SRAM input; skew 26.1 to 33.8 ps; released in release 2.1
+   * - :doc:`sram_clock_branches`, faster grade
+     - sign-off
+     - +10.3
+     - 0
+     - +9.7 (FF)
+     - no overflow (1 gcell edge over the adjusted capacity, with free tracks)
+     - 0
+     - 18,154
+     - the same: IR drop 1.29% to 0.78%, the 3 SRAM nets driven by hold buffers gone; released in release 2.1
