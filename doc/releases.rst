@@ -42,6 +42,11 @@ Each release of Rubicon-ROT is one commit, which a release run cloned into an em
      - spare database of the low-power base
      - :doc:`../runs/release_2_0`
      - 0 for the base, 2 for releases 1.0 to 1.4
+   * - 2.1
+     - 883d61d
+     - spare database of the low-power base, SRAM branch buffers moved
+     - :doc:`../runs/release_2_1`
+     - 0 for ``make signoff`` (the base), 2 for ``make signoff-releases``
 
 Releases 1.0 to 1.4 are rebuilt at the head of the repository by ``make signoff-releases``. It first runs ``make test-releases``, then builds both grades side by side into ``build/flow`` (941 ps) and ``build/fast`` (888 ps), each from the RTL through the frozen, recovered, ECO, spare and metal layouts and the hand-off views of the last four (``handoff``, ``handoff_eco``, ``handoff_spares`` and ``handoff_metal``). It signs off all ten layouts with the release bars, runs the project's own checks on the recovered, ECO, spare and metal databases, compares every abstract with release 1.0's, and checks that release 1.0's rebuilt abstract equals the committed copy, ``views/release_1_0/rubicon_rot.lef``. Its exit status is 2, from release 1.4's listed reach miss alone (section Release 1.4). Each level can also be built alone, as given in its section, and ``GRADE=fast`` builds the faster grade's level into ``build/fast``. Release 2.0 is rebuilt from its own commit, because the head carries release 2.1's change of the base (section Release 2.0).
 
@@ -377,4 +382,55 @@ After the release, ``make test`` as it stood at commit 2acd971 took 32 minutes t
 Release 2.1
 -----------
 
-Release 2.1 places the SRAM clock branch buffers of the low-power base along their routes to the channels; its record follows its release run.
+Release 2.1 is commit 883d61d. It lays both grades of the low-power base out again with the four ``BUFx12`` buffers of the SRAM clock branches placed halfway from each branch's driver to the clock gates of its two SRAMs, where release 2.0 set them beside their drivers at the clock root (run record "SRAM clock branches of the base"). RTL, constraints, floorplan, pins, power grid, scan, threshold-voltage recovery and spare plan are release 2.0's. The release also makes ``make signoff`` sign off the delivered design alone, both grades of the base, moves releases 1.0 to 1.4 and their checks to ``make signoff-releases`` and ``make test-releases``, keeps release 1.0's abstract in the repository as ``views/release_1_0/rubicon_rot.lef``, and reduces ``make test`` to the base.
+
+``make signoff`` took 1 hour 29 minutes 37 seconds on a clean clone of 883d61d and ended with exit 0: both grades in SIGNOFF PASS (29 items passed each) with ``lock`` and ``record`` passed, every own check passed, each abstract equal to release 1.0's and each netlist proved equal to the RTL. ``make signoff-releases`` ran beside it on a clean clone of 4bdaa87, whose difference from 883d61d touches none of its inputs, took 4 hours 50 minutes 55 seconds and ended with exit 2 from release 1.4's reach miss alone, its ten configurations in SIGNOFF PASS with release 1.4's figures.
+
+.. list-table:: Release run of release 2.1, low-power base
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 grade, 941 ps
+     - Faster grade, 888 ps
+   * - power at TT, sign-off workload (goal)
+     - 58.59 mW (64.0)
+     - 62.17 mW (68.0)
+   * - leakage at TT (goal)
+     - 1.053 mW (1.08)
+     - 1.056 mW (1.07)
+   * - setup WNS at SS, func and shift, TNS 0
+     - +9.7 ps, +355.4 ps
+     - +10.3 ps, +349.3 ps
+   * - hold WNS at FF, both modes
+     - +9.5 ps
+     - +9.7 ps
+   * - ``clk`` skew at SS, TT, FF
+     - 33.8, 25.3, 22.1 ps (limit 47.0)
+     - 19.9, 16.6, 16.6 ps (limit 44.4)
+   * - SRAM clock arrival ahead of the registers at SS, TT, FF
+     - 79.6, 54.0, 38.8 ps
+     - 115.2, 78.4, 56.8 ps
+   * - SRAM input nets behind a hold buffer
+     - 0
+     - 0
+   * - static IR drop
+     - 0.75% (5.2 mV)
+     - 0.78% (5.5 mV)
+   * - cells: synthesis, logic, placed
+     - 41,224, 41,179, 45,495
+     - 40,843, 40,774, 44,726
+   * - RVT, SLVT of all cells
+     - 92.0%, 3.2%
+     - 91.1%, 3.5%
+   * - spares, farthest flip-flop from a complete cluster (bound 25 um)
+     - 64 clusters, 768 cells, 22.1 um
+     - 64 clusters, 768 cells, 21.5 um
+   * - line latency, tile period
+     - 169 cycles, 12,612 cycles
+     - the same
+   * - Liberty against flat timing (bound 5 ps)
+     - 0.96 ps
+     - 1.29 ps
+
+Release 2.1 is rebuilt at the head of the repository by ``make signoff``, and one grade by ``make lp-signoff-grade GRADE=lp`` or ``GRADE=lp_fast``.

@@ -268,3 +268,12 @@ Each run that decided something about the layout has a record in this folder. Th
      - 0
      - 18,154
      - the same: IR drop 1.29% to 0.78%, the 3 SRAM nets driven by hold buffers gone; released in release 2.1
+   * - :doc:`release_2_1`
+     - release sign-off
+     - +9.7 and +10.3 (base)
+     - 0
+     - +9.5 and +9.7 (base, FF)
+     - no overflow
+     - 0
+     - 18,195 and 18,154 (base)
+     - release 2.1, both grades of the base with the SRAM branch buffers moved (make signoff, exit 0); releases 1.0 to 1.4 rebuilt (make signoff-releases, exit 2 from release 1.4's reach miss)

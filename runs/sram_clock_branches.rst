@@ -99,7 +99,7 @@ Trials
      - +14.2 ps
      - +9.5 ps
 
-Halfway was kept for both grades (``flow/grade_lp.tcl``). It is the point at which one buffer splits a wire into the two halves with the least delay, and it is the nearest fraction at which no SRAM input of either grade needs a hold buffer. Further out, the wire that stays on the branch net loads the registers under it: the release 1.0 grade's estimated skew rose from 115.0 to 130.2 ps and the faster grade's setup after global routing fell to +14.2 ps. At 0.3 the faster grade drew hold buffers onto 36 SRAM input nets, because ``IN_A``'s SRAMs were estimated only 12.5 ps ahead of their registers. The halfway layouts of both grades were routed before the full runs, and the routed figures were those of the table below.
+Halfway was kept for both grades (``flow/grade_lp.tcl``). It is the point at which one buffer splits a wire into the two halves with the least delay, and of the fractions tried it is the smallest at which no SRAM input of either grade drew a hold buffer. Further out, the wire that stays on the branch net loads the registers under it: the release 1.0 grade's estimated skew rose from 115.0 to 130.2 ps and the faster grade's setup after global routing fell to +14.2 ps. At 0.3 the faster grade drew hold buffers onto 36 SRAM input nets, because ``IN_A``'s SRAMs were estimated only 12.5 ps ahead of their registers. The halfway layouts of both grades were routed before the full runs, and the routed figures were those of the table below.
 
 The buffers now stand at (74.3, 63.5), (97.3, 63.5), (215.3, 68.9) and (284.5, 60.8) um in the release 1.0 grade, and at (97.3, 59.1), (116.4, 59.1), (220.3, 59.1) and (241.7, 59.1) um in the faster grade (``IN_A``, ``IN_B``, ``INT_1``, ``INT_2``; from the spare DEFs). The halfway point of ``IN_B`` in the release 1.0 grade and that of ``IN_A`` in the faster grade fell on ``IN_B``'s high SRAM and were moved to that macro's east edge. The two buffers that share a branch net stand 23 um apart in the release 1.0 grade and 19 um apart in the faster grade. The picture of each grade (``make lp_image``) rings the gates in white, the branch buffers in yellow and the root buffer in cyan.
 
