@@ -8,7 +8,7 @@ The release run had two parts, each cloned into an empty folder beside the locke
 - ``make signoff-releases`` at commit 4bdaa87, started at 18:47:20;
 - ``make signoff`` at commit 883d61d, started at 20:07:21, in a clone of its own.
 
-The two parts did not run from one checkout, because the releases part had to start before the base's recording runs had written their rows into ``runs/signoff.csv``, which the base's ``record`` check reads, so as to end within the session. Between 4bdaa87 and 883d61d (``git diff --stat 4bdaa87 883d61d``) only the base's rows of ``runs/signoff.csv``, the documents and two pictures, a new script (``scripts/ir_worst.py``) and these make targets changed: ``make test`` and its two flow checks (one job each, the pinned thread count), ``make lp_image`` and the new ``make lp-ir``. None of them is read by ``make signoff-releases``, so its result stands for commit 883d61d. The machine had 15 cores and 47 GB of memory with 16 GB of swap. For 1 hour 30 minutes both parts ran together. Memory was read by hand twice while they did: at 20:41, 33 GB in use and 6 GB of swap, and at 21:42, after the base had ended, 21 GB. No process was killed.
+The two parts did not run from one checkout, because the releases part had to start before the base's recording runs had written their rows into ``runs/signoff.csv``, which the base's ``record`` check reads, so that both parts would end within six hours of the first start. Between 4bdaa87 and 883d61d (``git diff --stat 4bdaa87 883d61d``) only the base's rows of ``runs/signoff.csv``, the documents and two pictures, a new script (``scripts/ir_worst.py``) and these make targets changed: ``make test`` and its two flow checks (one job each, the pinned thread count), ``make lp_image`` and the new ``make lp-ir``. None of them is read by ``make signoff-releases``, so its result stands for commit 883d61d. The machine had 15 cores and 47 GB of memory with 16 GB of swap. For 1 hour 30 minutes both parts ran together. Memory was read twice while they did: at 20:41, 33 GB in use and 6 GB of swap, and at 21:42, after the base had ended, 21 GB. No process was killed.
 
 Low-power base
 --------------
