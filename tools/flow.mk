@@ -17,7 +17,7 @@ FUNC_SDC := constraints/func.sdc $(if $(filter lp%,$(GRADE)),constraints/eco_sta
 SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_LOGS := $(FLOW_DIR)/logs
-SYNTH := TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) SDC=constraints/func.sdc RTL_FILES="$(RTL_FILES)"
+SYNTH := TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
 LAYPNR := FLOW_DIR=$(FLOW_DIR) TOP=$(TOP) NETLIST=$(NETLIST) laypnr -threads $(THREADS) -no_splash -exit
 
 # a stamp holds the tool version and the checksums of a step's inputs, and is rewritten only when they change; the
@@ -40,7 +40,7 @@ flow: place_detail
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,gatesyn,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl $(SETTINGS))
+	$(call stamp,$@,gatesyn,$(RTL_FILES) $(RTL_INCLUDES) $(FUNC_SDC) tools/synth.tcl $(SETTINGS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTH) gatesyn tools/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
@@ -48,6 +48,26 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@grep -E "SDC-002|FLOW-04[0-2]" $(FLOW_LOGS)/synth.log || true
 	@cat $(SYNTH_DIR)/units.txt $(SYNTH_DIR)/flavors.txt
 	@grep -E "^worst|^total" $(SYNTH_DIR)/results.txt
+
+# the constraint files that synthesis read, and those in its stamp, against the mode's list in the settings
+MODE_FUNC_SDC = $(shell echo 'source flow/settings.tcl; puts $$func_sdc' | GRADE=$(GRADE) tclsh)
+SDC_CHECK = $(PYTHON) scripts/sdc_check.py --mode "$(MODE_FUNC_SDC)" --stamped "$(FUNC_SDC)"
+SDC_FAULT_DIR := $(SYNTH_DIR)/fault
+
+.PHONY: synth-sdc-check synth-sdc-check-fault
+synth-sdc-check: $(NETLIST)
+	$(SDC_CHECK) --read $(SYNTH_DIR)/sdc_read.txt --read $(SYNTH_DIR)/units_sdc_read.txt --stamp $(SYNTH_DIR)/inputs.sha
+
+# the check on a record and a stamp that lack the mode's last file, as synthesis read and stamped func.sdc alone
+synth-sdc-check-fault: $(NETLIST)
+	@mkdir -p $(SDC_FAULT_DIR)
+	@head -n -1 $(SYNTH_DIR)/sdc_read.txt > $(SDC_FAULT_DIR)/sdc_read.txt
+	@grep -v -F "$(lastword $(FUNC_SDC))" $(SYNTH_DIR)/inputs.sha > $(SDC_FAULT_DIR)/inputs.sha
+	@! $(SDC_CHECK) --read $(SDC_FAULT_DIR)/sdc_read.txt > $(SDC_FAULT_DIR)/read.log
+	@grep -m 1 "^FAIL: .*sdc_read.txt: read .*, the mode has" $(SDC_FAULT_DIR)/read.log
+	@! $(SDC_CHECK) --stamp $(SDC_FAULT_DIR)/inputs.sha > $(SDC_FAULT_DIR)/stamp.log
+	@grep -m 1 "^FAIL: .*inputs.sha: stamps .*, the mode has" $(SDC_FAULT_DIR)/stamp.log
+	@echo "PASS synth-sdc-check-fault: fails on a record and on a stamp without $(lastword $(FUNC_SDC))"
 
 # layout stages, each from the database of the one before
 # a stage depends on its stamp alone, so it runs again only when the content of its inputs changes

@@ -12,7 +12,7 @@ BACK_LAYPNR := FLOW_DIR=$(FLOW_DIR) laypnr -threads $(BACK_THREADS) -no_splash -
 BACK_COMMON := $(FUNC_SDC) $(SETTINGS) flow/corners.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route_global route_detail eco final gds views signoff-full signoff-recovery vt-mix clock-report back-faults vt-mix-fault clock-report-fault
+.PHONY: cts route_global route_detail eco final gds views signoff-full signoff-recovery vt-mix clock-report back-faults vt-mix-fault vt-mix-rvt-fault clock-report-fault
 
 cts: $(FLOW_DIR)/cts.odb
 route_global: $(FLOW_DIR)/route_global.odb
@@ -80,9 +80,9 @@ $(FINAL_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/final.v $@
 
-$(FINAL_DIR)/$(TOP).sdc: constraints/func.sdc
+$(FINAL_DIR)/$(TOP).sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
-	cp $< $@
+	cat $^ > $@
 
 # GDS from the final DEF with the kit's cell layouts; the SRAM has no layout and stays a black box
 $(FLOW_DIR)/final_gds.sha: $(FLOW_DIR)/final.def FORCE
@@ -163,7 +163,7 @@ signoff-recovery: recover recover-gds
 	@exit $$(cat $(BACK_DIR)/recovery.status)
 
 # each measurement once more on a bad input, where it must fail for the reason planted
-back-faults: vt-mix-fault clock-report-fault
+back-faults: vt-mix-fault vt-mix-rvt-fault clock-report-fault
 
 # every RVT cell of the final DEF made SLVT
 vt-mix-fault: $(FINAL_DIR)/$(TOP).def
@@ -172,6 +172,19 @@ vt-mix-fault: $(FINAL_DIR)/$(TOP).def
 	@! $(PYTHON) scripts/vt_mix.py $(BACK_DIR)/fault/all_slvt.def > $(BACK_DIR)/fault/vt_mix.log 2>&1
 	@grep -m 1 '^FAIL: SLVT' $(BACK_DIR)/fault/vt_mix.log
 	@echo "PASS vt-mix-fault: fails with every RVT cell made SLVT"
+
+# every RVT cell of a DEF but the spares made LVT: RVT then misses its 30% of all cells and of the cells without
+# spares, while SLVT stays as it was; by default the base's spare DEF
+VT_FAULT_DEF ?= $(FLOW_DIR)/spares.def
+
+vt-mix-rvt-fault: $(VT_FAULT_DEF)
+	@mkdir -p $(BACK_DIR)/fault
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ { / spare_/! s/(_ASAP7_75t_)R( |$$)/\1L\2/ }' $< > $(BACK_DIR)/fault/rvt_to_lvt.def
+	@! $(PYTHON) scripts/vt_mix.py $(BACK_DIR)/fault/rvt_to_lvt.def > $(BACK_DIR)/fault/vt_mix_rvt.log 2>&1
+	@test $$(grep -c '^FAIL: RVT is [0-9.]*% of the cells, under the target of 30%' $(BACK_DIR)/fault/vt_mix_rvt.log) -eq 2
+	@! grep '^FAIL: SLVT' $(BACK_DIR)/fault/vt_mix_rvt.log
+	@grep '^FAIL: RVT' $(BACK_DIR)/fault/vt_mix_rvt.log
+	@echo "PASS vt-mix-rvt-fault: fails on RVT under 30% of all cells and of the cells without spares, every RVT cell but the spares made LVT"
 
 # the placed DEF, which has no clock tree yet
 clock-report-fault: $(FLOW_DIR)/place_detail.def

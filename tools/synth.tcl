@@ -25,7 +25,13 @@ if {$count_units} {
   set_keep_hierarchy -all -across
 }
 
-read_sdc -read_dir /opt/signoff $::env(SDC)
+# the mode's constraint files, those that every later stage reads (the settings' func_sdc, with the grade's own)
+set sdc_read [open $out_dir/[expr {$count_units ? "units_sdc_read.txt" : "sdc_read.txt"}] w]
+foreach sdc $func_sdc {
+  read_sdc -read_dir /opt/signoff $sdc
+  puts $sdc_read $sdc
+}
+close $sdc_read
 
 synthesize -stages $out_dir/[expr {$count_units ? "units_stages" : "stages"}]
 
