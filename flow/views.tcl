@@ -21,10 +21,13 @@ if {[info exists ::env(VIEW_TIMER_SETTINGS)]} {
 
 # constraints without driving cells
 # the driver on the clock port would be counted into every arc of the model, so the view is written from a copy
-# of the SDC without set_driving_cell, and the top supplies its own drivers
-set source [open constraints/func.sdc]
-set lines [split [read $source] \n]
-close $source
+# of the mode's constraint files (the settings' func_sdc) without set_driving_cell, and the top supplies its own drivers
+set lines {}
+foreach sdc $func_sdc {
+  set source [open $sdc]
+  lappend lines {*}[split [read $source] \n]
+  close $source
+}
 set view_sdc $view_dir/rubicon_rot_$corner.sdc
 set sdc [open $view_sdc w]
 puts $sdc [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]

@@ -20,7 +20,9 @@ read_liberty $macro_lib
 read_def $def_file
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+foreach sdc $func_sdc {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 set failures {}

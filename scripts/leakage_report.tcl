@@ -32,7 +32,9 @@ if {[llength $unmapped] > 0} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+foreach sdc $func_sdc {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(LEAKAGE_SPEF)
 

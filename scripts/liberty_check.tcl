@@ -1,10 +1,14 @@
 set step $::env(LIBCHECK_STEP)
 
-# port budgets of the functional mode, without the lines that match a pattern of drop
+# port budgets of the functional mode, the files of the settings' func_sdc in turn, without the lines that match a
+# pattern of drop
 proc write_budgets {file drop} {
-  set source [open constraints/func.sdc]
-  set lines [split [read $source] \n]
-  close $source
+  set lines {}
+  foreach sdc $::func_sdc {
+    set source [open $sdc]
+    lappend lines {*}[split [read $source] \n]
+    close $source
+  }
   foreach pattern $drop {
     set lines [lsearch -all -inline -not -regexp $lines $pattern]
   }

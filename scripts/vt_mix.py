@@ -46,9 +46,8 @@ def judge(shares, args):
         print(f"FAIL: SLVT is {shares['SLVT']:.1f}% of the cells, over the limit of {args.slvt_max:.0f}%")
         failed = True
     if shares["RVT"] < args.rvt_target:
-        verdict = "FAIL" if args.rvt_required else "note"
-        print(f"{verdict}: RVT is {shares['RVT']:.1f}% of the cells, under the target of {args.rvt_target:.0f}%")
-        failed = failed or args.rvt_required
+        print(f"FAIL: RVT is {shares['RVT']:.1f}% of the cells, under the target of {args.rvt_target:.0f}%")
+        failed = True
     else:
         print(f"RVT is {shares['RVT']:.1f}% of the cells, meeting the target of {args.rvt_target:.0f}%")
     return failed
@@ -58,8 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--slvt-max", type=float, default=35.0, help="largest SLVT share in percent")
-    parser.add_argument("--rvt-target", type=float, default=30.0, help="RVT share in percent that recovery aims at")
-    parser.add_argument("--rvt-required", action="store_true", help="fail when RVT is under its target")
+    parser.add_argument("--rvt-target", type=float, default=30.0, help="least RVT share in percent")
     parser.add_argument("--lef", action="append", help="LEF of the cells' pins, by default the kit's of $FLOW_HOME")
     args = parser.parse_args()
 
