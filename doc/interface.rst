@@ -137,7 +137,7 @@ A result tile is 56 x 56 pixels sent row by row: output row ``y`` and column ``x
 Register ring
 -------------
 
-The ring passes 32-bit words from ``ring_in_*`` to ``ring_out_*`` on ``ring_clk``. Each channel registers an incoming word and presents it, changed or not, on ``ring_out_*`` exactly two ``ring_clk`` cycles later. Words are forwarded while the ``clk`` domain is in reset.
+The ring passes 32-bit words from ``ring_in_*`` to ``ring_out_*`` on ``ring_clk``. Each channel registers an incoming word and presents it, changed or not, on ``ring_out_*`` exactly two ``ring_clk`` cycles later. A word takes effect at the ``ring_clk`` edge that registers its reply, one edge after the edge that samples it. A word in the node when a ring reset takes effect has no effect. Words are forwarded while the ``clk`` domain is in reset.
 
 .. list-table:: Ring word
    :header-rows: 1
@@ -236,9 +236,9 @@ The shift is applied modulo 64 pixels, so a translation register holds only the 
 Commit handshake
 ~~~~~~~~~~~~~~~~
 
-A write to ``COMMIT`` copies the shadow set into the commit set in the same ``ring_clk`` cycle and raises the request. The request crosses to ``clk`` through a two-stage synchronizer. When the input unit accepts a TUSER beat while the synchronized request is high and the acknowledge is low, the ``clk`` domain copies the commit set into the active set and raises the acknowledge. The acknowledge crosses back through a two-stage synchronizer, the ring side drops the request, the ``clk`` side drops the acknowledge when it sees the request low, and the commit is complete when the ring side sees the acknowledge low.
+A write to ``COMMIT`` copies the shadow set into the commit set in the same ``ring_clk`` cycle and raises the request. The request crosses to ``clk`` through a two-stage synchronizer. When the input unit accepts a TUSER beat while the synchronized request is high and the acknowledge is low, the ``clk`` domain copies the commit set into the active set and raises the acknowledge. The acknowledge rises at the second ``clk`` edge after the edge that accepts the TUSER beat, with the flags. The acknowledge crosses back through a two-stage synchronizer, the ring side drops the request, the ``clk`` side drops the acknowledge when it sees the request low, and the commit is complete when the ring side sees the acknowledge low.
 
-The commit set has no reset and changes only in a commit. A commit is refused while the request or the synchronized acknowledge is high: the word returns with ``refused`` set, ``STATUS`` bit 2 is set, and the commit set and shadow set are unchanged. An accepted commit clears ``STATUS`` bit 2. ``STATUS`` bit 0 is high while the request or the synchronized acknowledge is high. Shadow writes are accepted at any time, including while a commit is pending.
+The commit set has no reset and changes only in a commit. A commit is refused while the request or the synchronized acknowledge is high: the word returns with ``refused`` set, ``STATUS`` bit 2 is set, and the commit set and shadow set are unchanged. An accepted commit clears ``STATUS`` bit 2. ``STATUS`` bit 0 is high while the request or the synchronized acknowledge is high. After a take, counted as in the lag tables below, replies up to ``ring_clk`` edge 5 read bit 0 as 1, and it can read 0 from edge 6; the crossings' bounds in the layout (one ``ring_clk`` period for the acknowledge each way, one ``clk`` period for the request) let it read 1 up to edge 8, and from edge 9 it reads 0. Shadow writes are accepted at any time, including while a commit is pending.
 
 Tile cut short
 ~~~~~~~~~~~~~~
@@ -278,6 +278,8 @@ The flag changes at the second ``clk`` rising edge after the edge that accepts t
      - either value, depending on the phase of ``ring_clk`` against the event
    * - 4 and later
      - the value after the event
+
+Bit 1 crosses with a bound of one ``ring_clk`` period, so its replies at edges 1 and 2 carry the old value, at 3 and 4 either, and from edge 5 the new one.
 
 These figures hold at both speed grades because two ``clk`` periods (1.88 ns at 941 ps), the crossing's bound of 500 ps from the flag to the first stage and the ``clk`` tree's insertion delay (under 0.35 ns at SS) add up to less than one ``ring_clk`` period, so the first stage samples the new value at the second ``ring_clk`` edge after the event at the latest. They also cover a metastable first stage, which resolves before the second stage samples it. A cut accepted in the two ``clk`` cycles before the ``clk`` reset takes effect sets the flag until the reset clears it, so a read during a ``clk`` reset can return bit 3 either way.
 
@@ -373,7 +375,7 @@ Each reset is synchronized into its own domain by two flip-flops and then acts s
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles, with ``clk`` running
-     - Input unit, controller, engine valid bits and output unit return to idle; tiles in the block are lost. The active set returns to its reset values, ``STATUS`` bit 1 is set, and bit 3 (from release 1.2) and bit 4 (from release 1.4) are cleared. The acknowledge drops. The ring keeps forwarding and keeps its shadow set, commit set and request, so a pending commit is taken at the first tile after the reset.
+     - Input unit, controller, engine valid bits and output unit return to idle; tiles in the block are lost. The active set returns to its reset values, ``STATUS`` bit 1 is set, and bit 3 (from release 1.2) and bit 4 (from release 1.4) are cleared. The acknowledge drops. The ring keeps forwarding and keeps its shadow set, commit set and request, so a pending commit is taken at the first tile after the reset. ``s_axis_tready`` rises at the second ``clk`` edge after the first one that samples ``rst_n`` high.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles, with ``ring_clk`` and ``clk`` running
      - The ring node empties, ``ring_out_valid`` goes low, the shadow set returns to its reset values and the request and ``STATUS`` bit 2 drop. ``STATUS`` bits 3 and 4 keep the ``clk`` domain's flags. The commit set keeps its value, so a copy that the ``clk`` side is making at that moment takes consistent data. Commits stay refused until the synchronized acknowledge is low. The ``clk`` domain carries on with its active set.

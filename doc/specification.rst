@@ -45,6 +45,9 @@ The parameter ``POINTS`` in ``rot_pkg`` sets the transform length and tile side.
    * - Tile period
      - ``3 N^2 - 14 + 2 L``
      - 12,274 + 2 L
+   * - Translation bits held
+     - ``log2 N + 8``
+     - 14
 
 Data flow
 ---------
@@ -76,7 +79,7 @@ A pass processes lines 0 to ``N - 1`` in order. For line ``l`` it reads words ``
 
 The engine takes one line at a time, one sample a cycle, and never stalls inside a tile. Lines of one pass follow each other without a gap. Because the SRAMs have one port, a pass starts in the cycle after the last word of the previous pass was written. With a line latency of ``L`` cycles, from a line's first buffer read to its first result word written, a pass lasts ``N^2 - 7 + L`` cycles. Pass 1 of the next tile shares no buffer with pass 3 and starts after the last read of pass 3, if its input buffer is full. The tile period is therefore ``3 N^2 - 14 + 2 L``, which must stay at or below 12,900 cycles. The line latency has its own limit of 176 cycles, which fixes the gap between passes, so the period stays at or below 12,626 cycles at 64 points.
 
-An input buffer is free, then filled by the input unit, read by pass 1, idle during pass 2, and written by pass 3 while the output unit reads its completed rows. A pass 3 write has priority over an output read in the same cycle. The buffer is free again when the output unit has read its last row. The input unit fills only a free buffer, so output back-pressure reaches the input.
+An input buffer is free, then filled by the input unit, read by pass 1, idle during pass 2, and written by pass 3 while the output unit reads its completed rows. A pass 3 write has priority over an output read in the same cycle. The buffer is free again when the output unit has read its last row and pass 3 has written its last row. The input unit fills only a free buffer, so output back-pressure reaches the input.
 
 Each line carries its own command through the engine: pass, line index, destination buffer, the last-line flag, and the coefficient and translation of its pass. The command is fixed at the line's first read, so the parameters of one tile never mix with those of the next, even while the last lines of one tile and the first of the next are in the engine together.
 
@@ -114,7 +117,7 @@ Phases are 10-bit, in units of ``2 pi / 1024``. The table ``T[i] = round(16384 *
    * - 3
      - ``-T[256 - r]``
 
-``COS(f) = SIN((f + 256) mod 1024)``. No entry lies near a rounding tie, so the table is the same from any exact sine.
+``COS(f) = SIN((f + 256) mod 1024)``. Entries 7, 105 and 142 lie within 0.0005 of a rounding tie, so the sine must be computed in double precision.
 
 Complex multiply
 ~~~~~~~~~~~~~~~~
