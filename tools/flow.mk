@@ -13,6 +13,7 @@ RTL_INCLUDES := $(wildcard rtl/*.svh)
 SETTINGS := flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) $(if $(filter lp_fast,$(GRADE)),flow/grade_fast.tcl flow/grade_lp.tcl)
 # the low-power base's stages also read the bounds of its two status flags
 FUNC_SDC := constraints/func.sdc $(if $(filter lp%,$(GRADE)),constraints/eco_status.sdc constraints/status_tlast.sdc)
+SHIFT_SDC := constraints/shift.sdc $(if $(filter lp%,$(GRADE)),constraints/eco_status.sdc constraints/status_tlast.sdc)
 
 SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -51,6 +52,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # the constraint files that synthesis read, and those in its stamp, against the mode's list in the settings
 MODE_FUNC_SDC = $(shell echo 'source flow/settings.tcl; puts $$func_sdc' | GRADE=$(GRADE) tclsh)
+MODE_SHIFT_SDC = $(shell echo 'source flow/settings.tcl; puts $$shift_sdc' | GRADE=$(GRADE) tclsh)
 SDC_CHECK = $(PYTHON) scripts/sdc_check.py --mode "$(MODE_FUNC_SDC)" --stamped "$(FUNC_SDC)"
 SDC_FAULT_DIR := $(SYNTH_DIR)/fault
 

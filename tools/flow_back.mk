@@ -123,12 +123,30 @@ $(VIEW_DIR)/$(TOP)_rcmax.spef $(VIEW_DIR)/$(TOP)_rcmin.spef: $(VIEW_SOURCE).odb
 	@mkdir -p $(@D)
 	cp $(VIEW_SOURCE).spef $@
 
+ifneq ($(filter lp%,$(GRADE)),)
+# the base's SDC view of each mode: the router's timer reads the mode's files on the delivered database and writes
+# them with every figure as a number and every object by name; scripts/sdc_view.py adds the header and each
+# exception's reason from the files
+SDC_VIEW_TITLE = $(TOP), low-power base, $(shell echo 'source flow/settings.tcl; puts $$clk_period' | GRADE=$(GRADE) tclsh) ps grade
+
+$(VIEW_DIR)/sdc_views.sha: $(VIEW_SOURCE).odb FORCE
+	$(call stamp,$@,laypnr,$(VIEW_SOURCE).odb $(VIEW_SOURCE).spef $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) flow/corners.tcl \
+	  flow/sdc_view.tcl scripts/sdc_view.py)
+
+$(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/sdc_views.sha
+	@mkdir -p $(VIEW_DIR)/raw
+	SDC_MODE=$* SDC_VIEW_RAW=$(VIEW_DIR)/raw/$(TOP)_$*.sdc VIEW_DB=$(VIEW_SOURCE).odb VIEW_SPEF=$(VIEW_SOURCE).spef \
+	  $(BACK_LAYPNR) flow/sdc_view.tcl > $(FLOW_LOGS)/sdc_view_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/sdc_view_$*.log; exit 1; }
+	$(PYTHON) scripts/sdc_view.py --raw $(VIEW_DIR)/raw/$(TOP)_$*.sdc --files $(VIEW_DIR)/raw/$(TOP)_$*.files --mode $* \
+	  --title "$(SDC_VIEW_TITLE)" --out $@
+else
 # the views of the ECO, the spare and the metal database carry the changes' constraints after the mode's
 VIEW_SDC_EXTRA := constraints/eco_status.sdc constraints/metal_eco.sdc
 
 $(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_SDC_EXTRA)
 	@mkdir -p $(@D)
 	cat $< $(VIEW_SDC_EXTRA) > $@
+endif
 
 # the project's own measurements on a layout, by default the delivered one of release 1.4, the metal database
 MEASURE_DEF ?= $(FLOW_DIR)/metal_eco.def
