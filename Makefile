@@ -206,8 +206,7 @@ pin-positions:
 # whole sign-off of the spare database, which the base delivers, and the project's own checks on it
 .PHONY: lp-base signoff-lp lp-checks lp-equivalence lp-vt-mix lp-views lp-view-checks lp-lef-compare lp-signoff-grade lp_image
 
-LP_SDC_EXTRA := constraints/eco_status.sdc constraints/status_tlast.sdc
-LP_VIEW_VARS = VIEW_SOURCE=$(FLOW_DIR)/spares VIEW_DIR=$(FLOW_DIR)/handoff_lp VIEW_SDC_EXTRA="$(LP_SDC_EXTRA)"
+LP_VIEW_VARS = VIEW_SOURCE=$(FLOW_DIR)/spares VIEW_DIR=$(FLOW_DIR)/handoff_lp
 LP_SPARES := SPARE_CLUSTERS=64 SPARE_CELLS=768
 LP_VT_MIX := runs/$(GRADE)_vt_mix.txt
 
@@ -238,7 +237,7 @@ lp-views: lp-base
 	cp $(FLOW_DIR)/reports/spares/spare_map.tsv $(FLOW_DIR)/handoff_lp/$(TOP)_spare_map.tsv
 
 lp-view-checks:
-	$(MAKE) --no-print-directory -k lef-check liberty-check $(LP_VIEW_VARS) \
+	$(MAKE) --no-print-directory -k lef-check liberty-check sdc-readback sdc-readback-fault $(LP_VIEW_VARS) \
 	  LIBCHECK_DEF=$(FLOW_DIR)/spares.def LIBCHECK_SPEF=$(FLOW_DIR)/spares.spef LIBCHECK_DIR=$(FLOW_DIR)/libcheck_lp \
 	  VIEW_CHECK_DIR=$(FLOW_DIR)/view_checks_lp
 
