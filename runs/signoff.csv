@@ -140,30 +140,30 @@ rubicon_rot_fast-spares,synth_cells,40282
 rubicon_rot_fast-spares,timed_endpoints,32788
 rubicon_rot_fast-spares,wire_length_um,234864
 rubicon_rot_lp,bench_tile_cycles,12612
-rubicon_rot_lp,cell_area_um2,6798.65
+rubicon_rot_lp,cell_area_um2,6714.95
 rubicon_rot_lp,core_area_um2,31371.5
 rubicon_rot_lp,die_area_um2,31371.5
 rubicon_rot_lp,excepted_endpoints,404
 rubicon_rot_lp,exceptions,30
-rubicon_rot_lp,hold_slack_ns,0.009457
+rubicon_rot_lp,hold_slack_ns,0.007923
 rubicon_rot_lp,max_delays_ns,15.441
 rubicon_rot_lp,period_ns,0.941
-rubicon_rot_lp,power_mw,58.5939
-rubicon_rot_lp,setup_slack_ns,0.009678
-rubicon_rot_lp,synth_cells,41224
+rubicon_rot_lp,power_mw,58.7555
+rubicon_rot_lp,setup_slack_ns,0.009511
+rubicon_rot_lp,synth_cells,40356
 rubicon_rot_lp,timed_endpoints,32824
-rubicon_rot_lp,wire_length_um,235096
+rubicon_rot_lp,wire_length_um,234773
 rubicon_rot_lp_fast,bench_tile_cycles,12612
-rubicon_rot_lp_fast,cell_area_um2,6758.12
+rubicon_rot_lp_fast,cell_area_um2,6757.68
 rubicon_rot_lp_fast,core_area_um2,31371.5
 rubicon_rot_lp_fast,die_area_um2,31371.5
 rubicon_rot_lp_fast,excepted_endpoints,404
 rubicon_rot_lp_fast,exceptions,30
-rubicon_rot_lp_fast,hold_slack_ns,0.009701
+rubicon_rot_lp_fast,hold_slack_ns,0.009011
 rubicon_rot_lp_fast,max_delays_ns,15.388
 rubicon_rot_lp_fast,period_ns,0.888
-rubicon_rot_lp_fast,power_mw,62.1712
-rubicon_rot_lp_fast,setup_slack_ns,0.01025
-rubicon_rot_lp_fast,synth_cells,40843
+rubicon_rot_lp_fast,power_mw,62.0091
+rubicon_rot_lp_fast,setup_slack_ns,0.011183
+rubicon_rot_lp_fast,synth_cells,40541
 rubicon_rot_lp_fast,timed_endpoints,32824
-rubicon_rot_lp_fast,wire_length_um,235815
+rubicon_rot_lp_fast,wire_length_um,235942
