@@ -575,7 +575,7 @@ Release 2.0 is a new base of both grades. Its function is release 1.4's, with ``
 Sources
 ~~~~~~~
 
-``rtl_lp`` holds the six files that differ from release 1.0's RTL: the four that both patches change (``rot_ctrl``, ``rot_in_pack``, ``rot_ring`` and ``rubicon_rot``, as the patches leave them), ``rot_sram`` with the clock gate, and ``rot_tile_buf``, which passes the ``clk`` domain's reset to it. Every other file is release 1.0's, and ``design_lp.json`` and ``design_lp_fast.json`` list them. The bench is release 1.4's with a third patch (``tb_lp/status_tlast_commit.patch``). The crossings of the two status flags are bounded by ``constraints/eco_status.sdc`` and ``constraints/status_tlast.sdc``, which every stage of the base reads after the mode's SDC.
+``rtl_lp`` holds the six files that differ from release 1.0's RTL: the four that both patches change (``rot_ctrl``, ``rot_in_pack``, ``rot_ring`` and ``rubicon_rot``, as the patches leave them), ``rot_sram`` with the clock gate, and ``rot_tile_buf``, which passes the ``clk`` domain's reset to it. Every other file is release 1.0's, and ``design_lp.json`` and ``design_lp_fast.json`` list them. The bench is release 1.4's with a third patch (``tb_lp/status_tlast_commit.patch``). The crossings of the two status flags are bounded by ``constraints/eco_status.sdc`` and ``constraints/status_tlast.sdc``, which every stage of the base, synthesis included, reads after the mode's SDC.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -712,4 +712,4 @@ An assertion in ``rot_sram`` checks that the macro's clock runs in exactly the c
 Sign-off
 ~~~~~~~~
 
-Each grade's base has its own configuration (``signoff/rubicon_rot_lp.toml`` and ``signoff/rubicon_rot_lp_fast.toml``) with the locked limits of the base, which carry the grade's limits, fix the workload and add goals on power at TT, at most 64.0 mW and 68.0 mW, and on leakage, at most 1.08 mW and 1.07 mW. Every target of the grade holds on the base. The base's delivered database is its spare database, and its hand-off views go to ``handoff_lp`` in ``build/lp`` and ``build/lp_fast``.
+Each grade's base has its own configuration (``signoff/rubicon_rot_lp.toml`` and ``signoff/rubicon_rot_lp_fast.toml``) with the locked limits of the base, which carry the grade's limits, fix the workload and add goals on power at TT, at most 64.0 mW and 68.0 mW, and on leakage, at most 1.08 mW and 1.07 mW. Every target of the grade holds on the base. The base's delivered database is its spare database, and its hand-off views go to ``handoff_lp`` in ``build/lp`` and ``build/lp_fast``. Its SDC views are written by the router's timer, with every figure a number and every object a name of the delivered netlist (integration notes, section Release 2.2).

@@ -199,6 +199,13 @@ Checks of the hand-off views
 
 Each figure is compared at one point of the view's tables only, zero input slew and the 5 fF output load of the constraints, so the rest of each table is not checked.
 
+Constraints of the low-power base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every step of the base reads the constraint files of its mode as the settings list them (``func_sdc``, ``shift_sdc``): the mode's file, then ``constraints/eco_status.sdc`` and ``constraints/status_tlast.sdc``. ``make synth-sdc-check`` (in ``make test`` and the base's own checks) compares the files that synthesis read, in both of its builds, and those named in its stamp with that list, and ``make synth-sdc-check-fault`` shows it failing on a record and a stamp without the last file.
+
+The base's SDC views are written by the router's timer after it has read the mode's files on the delivered database with its parasitics at SS, TT and FF, so each holds the grade's period, every port delay and every exception as numbers and object names, with each port budget referred to the register clock pin nearest the mean arrival at all three corners. ``scripts/sdc_view.py`` adds a header and, before each exception, the comment of the exception it came from, and fails on an exception that none matches. ``make sdc-readback`` (in ``make lp-view-checks``) reads each view in OpenSTA started clean, with the kit's SS Liberty, the SRAM's and the delivered netlist, and nothing of the flow. It fails on any message while the view is read, which is how an unmatched object shows; on any warning of OpenSTA's ``check_setup`` (unconstrained endpoints, unclocked registers, ports without delays, several clocks on a pin, loops); on a ``clk`` period other than the grade's; and on a view that sources a file or names the flow's variables. Two classes are counted and accepted: register clock pins on a net that a tie cell drives (the 128 spare flip-flops), and, in shift mode, endpoints that OpenSTA leaves untimed behind the 23 clock gates, since it passes no edge through a gate whose test enable is held at 1; with only the gates' test enables then held at 0 none of them may remain. ``make sdc-readback-fault`` plants six faults in copies of the views (a pin that the netlist lacks, an output without delays in each mode, the period as the flow's variable, ``ring_clk`` left out, and the mode's files joined as they are), and each must fail for its reason.
+
 Release 1.2 ECO
 ---------------
 
@@ -281,7 +288,7 @@ The scan tracer knows a spare flip-flop by its connections: every input on a net
 
 ``make spare-check`` (``scripts/spare_check.py``) holds the spare DEF to the plan. It finds the spares by their connections and checks them against their names both ways, then checks each cluster's mix, masters and Vt, that the tie-high cell drives the 9 high inputs and the tie-low cell the 15 low ones, that no output is connected, the totals of 59 clusters and 708 cells, and that every functional flip-flop lies within 25 um (Manhattan, centre to centre) of every cell of at least one complete cluster. It prints the count per region and type and the farthest flip-flop. ``make spare-check-fault`` runs it on a copy of the DEF without one cluster (``58 clusters, 59 expected`` and ``696 spare cells, 708 expected``) and on a copy with one NAND2 input left open (``spare_engine_10_nand2 is named as a spare, but its input B is on no net``), and passes only when both fail for those reasons.
 
-The stage's second session stops when a spare is not dont_touch, and when the unclocked register pins differ from the spare flip-flops' clock pins; ``make spares-fault`` disconnects the clock of one functional flip-flop in that session and sees it stop. ``make vt-mix`` on the spare DEF gives the shares of all cells and of the cells without spares and judges both alike: it fails when either SLVT share is over 35%, and notes an RVT share under 30%.
+The stage's second session stops when a spare is not dont_touch, and when the unclocked register pins differ from the spare flip-flops' clock pins; ``make spares-fault`` disconnects the clock of one functional flip-flop in that session and sees it stop. ``make vt-mix`` on the spare DEF gives the shares of all cells and of the cells without spares and judges both alike: it fails when either SLVT share is over 35% or either RVT share is under 30%. ``make vt-mix-rvt-fault`` (in the base's own checks) turns every RVT cell of the base's spare DEF but the spares into LVT, and the check must then fail on RVT twice, for all cells and without the spares, and not on SLVT.
 
 On the spare databases of both grades the four-state check and the scan shift simulation passed, with 16 chains of the lengths and inversion of release 1.2 and 118 spare flip-flops off them, and the spare check found the farthest flip-flop 21.63 um (release 1.0's grade) and 21.65 um (faster grade) from its cluster (run record "Spare cells").
 
@@ -539,6 +546,12 @@ Skew of the release 1.0 grade's base
 
 Hand-off views
 ~~~~~~~~~~~~~~
+
+Shift mode of the SDC read-back
+   OpenSTA, which reads the base's SDC views back, passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode it leaves the registers behind the 23 gates untimed (10,716 endpoints). The read-back shows that the view constrains them by releasing only the gates' test enables, not by timing shift as the view states it; sign-off's timer times them.
+
+SDC views of releases 1.0 to 1.4
+   The SDC views of releases 1.0 to 1.4 stay as released: each mode's constraint file joined with the changes' bounds, which need the flow's period variable and the sign-off helper. Only the base's views are written by the timer and read back.
 
 Liberty check at one point of each table
    The Liberty check compares each arc at one point of its tables only, zero input slew and the 5 fF output load of the constraints. The port arcs of releases 1.1 to 1.4 were not compared with each other one by one, and each release's views are held to flat timing of their own database.
