@@ -6,7 +6,7 @@ Rubicon-ROT is delivered as a hard block in two speed grades, release 1.0 at 941
 Views
 -----
 
-In release 2.1, as in release 2.0, the delivered database of each grade is its low-power base's spare database, whose views ``make lp-views GRADE=lp`` and ``make lp-views GRADE=lp_fast`` write into ``build/lp/handoff_lp`` and ``build/lp_fast/handoff_lp`` (sections Release 2.0 and Release 2.1 below say what differs). In release 1.4 the delivered database of each grade was its metal database (:doc:`specification`, section Metal-only ECO), release 1.3's spare database (section Spare cells) with ``STATUS`` bit 4 built from its spare cells in metal alone. ``make views`` writes its hand-off views into ``build/flow/handoff_metal``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_metal``, each with a spare map ``rubicon_rot_spare_map.tsv`` that marks the spares used and what remains per region (``make metal-views``). ``make spares-views`` still writes release 1.3's views into ``handoff_spares``, ``make eco-views`` release 1.2's into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all eight sets. The figures below are those of the release run of both grades (run record "Release 1.4") unless a section names another.
+In release 2.2, as in releases 2.0 and 2.1, the delivered database of each grade is its low-power base's spare database, whose views ``make lp-views GRADE=lp`` and ``make lp-views GRADE=lp_fast`` write into ``build/lp/handoff_lp`` and ``build/lp_fast/handoff_lp`` (sections Release 2.0, Release 2.1 and Release 2.2 below say what differs; the base's SDC views are described in section Release 2.2). In release 1.4 the delivered database of each grade was its metal database (:doc:`specification`, section Metal-only ECO), release 1.3's spare database (section Spare cells) with ``STATUS`` bit 4 built from its spare cells in metal alone. ``make views`` writes its hand-off views into ``build/flow/handoff_metal``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_metal``, each with a spare map ``rubicon_rot_spare_map.tsv`` that marks the spares used and what remains per region (``make metal-views``). ``make spares-views`` still writes release 1.3's views into ``handoff_spares``, ``make eco-views`` release 1.2's into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all eight sets. The figures below are those of the release run of both grades (run record "Release 1.4") unless a section names another.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +34,8 @@ In release 2.1, as in release 2.0, the delivered database of each grade is its l
      - the metal stage's extraction with the kit's rules
      - sign-off ``parasitics`` extracts its own; the kit has one set of rules, so both files hold the same extraction
    * - ``rubicon_rot_func.sdc``, ``rubicon_rot_shift.sdc``
-     - the constraints of each mode, followed by the bounds of release 1.2's and release 1.4's new crossings
-     - sign-off ``sdc``, ``constrained``, ``exceptions`` in both modes
+     - releases 1.0 to 1.4: the constraints of each mode, followed by the bounds of release 1.2's and release 1.4's new crossings, as source files that need the flow's period variable and the sign-off helper
+     - sign-off ``sdc``, ``constrained``, ``exceptions`` in both modes, on the source files
    * - ``rubicon_rot_spare_map.tsv``
      - release 1.3's map of every spare and tie cell (instance, master, region, cluster, place, orientation) with the use of each spare in the metal change, the tie nets of the spares left, and a summary of the complete clusters and spare cells left per region
      - ``make metal-spare-check`` holds the DEF to the plan and the change's record
@@ -290,3 +290,30 @@ Release 2.1 lays both grades of the low-power base out again with the four buffe
    * - timing views
      - the same arcs and port budgets, with release 2.1's own figures
 
+Release 2.2
+-----------
+
+Release 2.2 builds both grades of the low-power base again from synthesis, which now reads the bounds of the two status flags (``constraints/eco_status.sdc``, ``constraints/status_tlast.sdc``) after the mode's SDC, as every later stage did. Before, synthesis timed the tile-cut flag's path to its synchronizer against the nearest edges of ``clk`` and ``ring_clk`` and built the netlist around a miss that the mode bounds away. RTL, constraints, floorplan, pins, power grid, scan, clock plan, recovery and spare plan are release 2.1's, and so are the port budgets, the function and the power goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.2 against release 2.1
+   * - function, ports, pins, power pins
+     - unchanged. ``make lp-lef-compare`` finds each grade's abstract equal to release 1.0's, and each netlist is proved equal to the base's RTL
+   * - netlist and placement
+     - new from synthesis on: 40,356 and 40,541 synthesized cells (41,224 and 40,843 before), 44,163 and 44,829 placed. Scan patterns must be made from release 2.2's netlist, and a later metal change must use release 2.2's spare map (64 clusters, 768 cells)
+   * - SDC views
+     - ``rubicon_rot_func.sdc`` and ``rubicon_rot_shift.sdc`` of each grade are written by the router's timer after it has read the mode's files on the delivered database with its parasitics at SS, TT and FF: the grade's period, every port delay, load, driver, derate and case value as numbers, every object by its name in the delivered netlist, each port budget referred to the register clock pin whose latency lies nearest the mean at all three corners, and each exception preceded by the comment of its source. A header names the block, grade, mode, period, units and the files read. No line needs the flow's variables or the sign-off helper
+   * - what was checked on the SDC views
+     - ``make sdc-readback``: OpenSTA started clean read each delivered view with the delivered netlist, the kit's SS Liberty and the SRAM's, without a message, with the grade's ``clk`` period, and its ``check_setup`` found no unconstrained endpoint in func mode. It reports the 128 spare flip-flops' clock pins, which tie cells drive, as unclocked, and in shift mode 10,716 endpoints behind the 23 clock gates as unconstrained, since OpenSTA passes no edge through a gate whose test enable is held at 1; with only the gates' test enables released none is left. The parent's timer must pass the clock through a gate held open by its test enable. Sign-off's ``sdc``, ``constrained`` and ``exceptions`` read the source files, not the views
+   * - clocks
+     - the same branch nets, levels and gates. ``clk`` skew at SS is 33.9 ps in the release 1.0 grade (33.8 ps before) and 24.1 ps in the faster grade (19.9 ps). The SRAMs are clocked 73.1 and 82.0 ps ahead of their registers at SS (79.6 and 115.2 ps before)
+   * - static IR drop
+     - 0.73% and 0.86% with ideal supplies at the M9 pins (0.75% and 0.78% before)
+   * - power
+     - 58.76 and 62.01 mW at TT on the sign-off workload, leakage 1.055 and 1.056 mW
+   * - timing views
+     - the same arcs and port budgets, with release 2.2's own figures

@@ -47,8 +47,13 @@ Each release of Rubicon-ROT is one commit, which a release run cloned into an em
      - spare database of the low-power base, SRAM branch buffers moved
      - :doc:`../runs/release_2_1`
      - 0 for ``make signoff`` (the base), 2 for ``make signoff-releases``
+   * - 2.2
+     - 1d7fa74
+     - spare database of the low-power base, synthesized with the flag bounds; SDC views written by the timer
+     - :doc:`../runs/release_2_2`
+     - 0 for ``make signoff`` (the base); releases 1.0 to 1.4 not run again
 
-Releases 1.0 to 1.4 are rebuilt at the head of the repository by ``make signoff-releases``. It first runs ``make test-releases``, then builds both grades side by side into ``build/flow`` (941 ps) and ``build/fast`` (888 ps), each from the RTL through the frozen, recovered, ECO, spare and metal layouts and the hand-off views of the last four (``handoff``, ``handoff_eco``, ``handoff_spares`` and ``handoff_metal``). It signs off all ten layouts with the release bars, runs the project's own checks on the recovered, ECO, spare and metal databases, compares every abstract with release 1.0's, and checks that release 1.0's rebuilt abstract equals the committed copy, ``views/release_1_0/rubicon_rot.lef``. Its exit status is 2, from release 1.4's listed reach miss alone (section Release 1.4). Each level can also be built alone, as given in its section, and ``GRADE=fast`` builds the faster grade's level into ``build/fast``. Release 2.0 is rebuilt from its own commit, because the head carries release 2.1's change of the base (section Release 2.0).
+Releases 1.0 to 1.4 are rebuilt at the head of the repository by ``make signoff-releases``. It first runs ``make test-releases``, then builds both grades side by side into ``build/flow`` (941 ps) and ``build/fast`` (888 ps), each from the RTL through the frozen, recovered, ECO, spare and metal layouts and the hand-off views of the last four (``handoff``, ``handoff_eco``, ``handoff_spares`` and ``handoff_metal``). It signs off all ten layouts with the release bars, runs the project's own checks on the recovered, ECO, spare and metal databases, compares every abstract with release 1.0's, and checks that release 1.0's rebuilt abstract equals the committed copy, ``views/release_1_0/rubicon_rot.lef``. Its exit status is 2, from release 1.4's listed reach miss alone (section Release 1.4). Each level can also be built alone, as given in its section, and ``GRADE=fast`` builds the faster grade's level into ``build/fast``. Releases 2.0 and 2.1 are rebuilt from their own commits, because the head carries later changes of the base.
 
 Release 1.0
 -----------
@@ -433,4 +438,63 @@ Release 2.1 is commit 883d61d. It lays both grades of the low-power base out aga
      - 0.96 ps
      - 1.29 ps
 
-Release 2.1 is rebuilt at the head of the repository by ``make signoff``, and one grade by ``make lp-signoff-grade GRADE=lp`` or ``GRADE=lp_fast``.
+Release 2.1 is rebuilt from its own commit, since release 2.2 synthesizes the base anew.
+
+Release 2.2
+-----------
+
+Release 2.2 is commit 1d7fa74. Synthesis of the base now reads the bounds of the two status flags after the mode's SDC, as every later stage did, so it no longer builds the netlist around the tile-cut flag's path timed against the nearest edges of ``clk`` and ``ring_clk`` (941 ps grade: 40,364 cells and the clock met by the estimate, against 41,232 cells and a miss of 119 ps at ``ring_clk``). Both grades were laid out, recovered and given their spares again from the new netlists. The base's SDC views are now written by the router's timer from the delivered database, with every figure a number and every object a name of the delivered netlist, and are read back in OpenSTA started clean (integration notes, section Release 2.2). The Vt-mix check fails on an RVT share under 30% where it only noted it. RTL, constraints, floorplan, pins, power grid, scan, clock plan, recovery and spare plan are release 2.1's.
+
+``make signoff`` took 25 minutes 5 seconds on a clean clone of 1d7fa74 and ended with exit 0: both grades in SIGNOFF PASS (29 items passed each) with ``lock`` and ``record`` passed, every own check passed, each abstract equal to release 1.0's and each netlist proved equal to the RTL. ``make signoff-releases`` was not run for this release; its inputs changed only where release 2.2's run record lists.
+
+.. list-table:: Release run of release 2.2, low-power base
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 grade, 941 ps
+     - Faster grade, 888 ps
+   * - power at TT, sign-off workload (goal)
+     - 58.76 mW (64.0)
+     - 62.01 mW (68.0)
+   * - leakage at TT (goal)
+     - 1.055 mW (1.08)
+     - 1.056 mW (1.07)
+   * - setup WNS at SS, func and shift, TNS 0
+     - +9.5 ps, +345.2 ps
+     - +11.2 ps, +355.5 ps
+   * - hold WNS at FF, both modes
+     - +7.9 ps
+     - +9.0 ps
+   * - ``clk`` skew at SS, TT, FF
+     - 33.9, 25.3, 21.1 ps (limit 47.0)
+     - 24.1, 17.1, 13.6 ps (limit 44.4)
+   * - SRAM clock arrival ahead of the registers at SS, TT, FF
+     - 73.1, 49.4, 35.6 ps
+     - 82.0, 55.9, 40.6 ps
+   * - SRAM input nets driven by a hold buffer, and behind one
+     - 6 and 17
+     - 0 and 0
+   * - static IR drop
+     - 0.73% (5.1 mV)
+     - 0.86% (6.0 mV)
+   * - cells: synthesis, logic, placed
+     - 40,356, 40,304, 44,163
+     - 40,541, 40,487, 44,829
+   * - RVT, SLVT of all cells
+     - 91.3%, 3.6%
+     - 90.4%, 3.8%
+   * - spares, farthest flip-flop from a complete cluster (bound 25 um)
+     - 64 clusters, 768 cells, 21.5 um
+     - 64 clusters, 768 cells, 22.1 um
+   * - line latency, tile period
+     - 169 cycles, 12,612 cycles
+     - the same
+   * - Liberty against flat timing (bound 5 ps)
+     - 1.37 ps
+     - 1.56 ps
+   * - SDC views read back in OpenSTA (``make sdc-readback``)
+     - pass, both modes
+     - pass, both modes
+
+Release 2.2 is rebuilt at the head of the repository by ``make signoff``, and one grade by ``make lp-signoff-grade GRADE=lp`` or ``GRADE=lp_fast``.

@@ -532,17 +532,17 @@ M4 jogs of the tie nets
 Spare check by totals
    The spare check counts clusters and cells per region but judges only the totals. The I/O column's clusters are found in each grade's layout, so a spare name can stand at another place in the other grade.
 
-Hold buffers on SRAM nets of the faster base (release 2.0, closed in release 2.1)
-   Release 2.0's faster grade kept hold buffers on 3 SRAM write-data nets, and both grades had hold buffers on the buffers and inverters before 154 and 106 SRAM input nets. The clock tree stage added them against its placement estimate of the undivided wire from the root to each channel. Release 2.1 places the branch buffers halfway to their gates, and neither grade has a hold buffer before an SRAM input (run record "SRAM clock branches of the base"). Release 2.0's routed layout was never timed without its three buffers. Its path reports give an estimate of about +13, +3 and +13 ps at FF.
+Hold buffers on SRAM nets of the base
+   Release 2.0's faster grade kept hold buffers on 3 SRAM write-data nets, and both grades had hold buffers on the buffers and inverters before 154 and 106 SRAM input nets; release 2.1, with the branch buffers placed halfway to their gates, had none (run record "SRAM clock branches of the base"). Release 2.0's routed layout was never timed without its three buffers; its path reports give an estimate of about +13, +3 and +13 ps at FF. In release 2.2 the release 1.0 grade's new layout has 6 write-data nets of ``INT_1``'s two SRAMs driven by a hold buffer, and 17 SRAM input nets with a hold buffer on the buffers and inverters before them (``make clock-report``). ``INT_1``'s SRAMs are the least early there, 29.7 ps ahead of their registers at FF, where release 2.1's least was 34.3 ps. The faster grade has none. Sign-off passes with them; the tree was not tuned for it.
 
 Reach of the base's spares after a change
    The low-power base has 10 spare clusters in the I/O column in place of 5, but whether a second change of release 1.4's size keeps every flip-flop within 25 um of a complete cluster was not shown, since no change was made on the base.
 
 IR drop of the low-power base (release 2.0, closed in release 2.1)
-   The static IR drop of release 2.0's base rose to 1.08% and 1.29% from release 1.4's 0.78% and 0.83%, although the power fell, because the SRAM branches' ``BUFx12`` buffers stood side by side at the clock root. Release 2.1 spreads them along their routes, and the drop is 0.75% and 0.78% with no clock buffer at the worst node.
+   The static IR drop of release 2.0's base rose to 1.08% and 1.29% from release 1.4's 0.78% and 0.83%, although the power fell, because the SRAM branches' ``BUFx12`` buffers stood side by side at the clock root. Release 2.1 spreads them along their routes, and the drop was 0.75% and 0.78%; in release 2.2 it is 0.73% and 0.86%, with no clock-root buffer at the worst node.
 
 Skew of the release 1.0 grade's base
-   In release 2.1 half of the wire to each channel loads the branch net of its SRAMs. The registers under ``INT_2``'s branch net (``clknet_1_1_0_clk``) are now the latest, and ``clk`` skew at SS rose from 26.1 to 33.8 ps (sign-off 35.4 ps) against the limit of 47.0 ps. The tree was not rebalanced for it.
+   From release 2.1 half of the wire to each channel loads the branch net of its SRAMs. The registers under ``INT_2``'s branch net (``clknet_1_1_0_clk``) became the latest, and ``clk`` skew at SS rose from 26.1 to 33.8 ps in release 2.1 and is 33.9 ps in release 2.2 (sign-off 34.4 ps), against the limit of 47.0 ps. The tree was not rebalanced for it.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -277,3 +277,12 @@ Each run that decided something about the layout has a record in this folder. Th
      - 0
      - 18,195 and 18,154 (base)
      - release 2.1, both grades of the base with the SRAM branch buffers moved (make signoff, exit 0); releases 1.0 to 1.4 rebuilt (make signoff-releases, exit 2 from release 1.4's reach miss)
+   * - :doc:`release_2_2`
+     - release sign-off
+     - +9.5 and +11.2 (base)
+     - 0
+     - +7.9 and +9.0 (base, FF)
+     - no overflow
+     - 0
+     - 18,006 and 18,049 (base)
+     - release 2.2, both grades of the base synthesized with the flag bounds and laid out again, SDC views written by the timer and read back (make signoff, exit 0, 25 min)
