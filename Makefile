@@ -237,7 +237,7 @@ lp-views: lp-base
 	cp $(FLOW_DIR)/reports/spares/spare_map.tsv $(FLOW_DIR)/handoff_lp/$(TOP)_spare_map.tsv
 
 lp-view-checks:
-	$(MAKE) --no-print-directory -k lef-check liberty-check sdc-readback sdc-readback-fault $(LP_VIEW_VARS) \
+	$(MAKE) --no-print-directory -k lef-check liberty-check sdc-readback sdc-readback-fault commit-window $(LP_VIEW_VARS) \
 	  LIBCHECK_DEF=$(FLOW_DIR)/spares.def LIBCHECK_SPEF=$(FLOW_DIR)/spares.spef LIBCHECK_DIR=$(FLOW_DIR)/libcheck_lp \
 	  VIEW_CHECK_DIR=$(FLOW_DIR)/view_checks_lp
 

@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--period", type=float, help="expected clk period in ps")
+    parser.add_argument("--corner", help="the corner of the Liberty read, for the verdict line")
     parser.add_argument("--log", required=True)
     args = parser.parse_args()
 
@@ -145,7 +146,8 @@ def main():
             "none once only the gates' test enables are at 0") if count else "; no unconstrained endpoint"
     if unclocked:
         note += f"; {len(unclocked)} register clock pins unclocked, each on a net that a tie cell drives"
-    print(f"PASS sdc-readback: {args.view} on {args.netlist}: read without a message, clocks {clocks}{note}")
+    corner = f" at {args.corner}" if args.corner else ""
+    print(f"PASS sdc-readback: {args.view} on {args.netlist}{corner}: read without a message, clocks {clocks}{note}")
     return 0
 
 
