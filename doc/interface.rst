@@ -236,7 +236,7 @@ The shift is applied modulo 64 pixels, so a translation register holds only the 
 Commit handshake
 ~~~~~~~~~~~~~~~~
 
-A write to ``COMMIT`` copies the shadow set into the commit set in the same ``ring_clk`` cycle and raises the request. The request crosses to ``clk`` through a two-stage synchronizer. When the input unit accepts a TUSER beat while the synchronized request is high and the acknowledge is low, the ``clk`` domain copies the commit set into the active set and raises the acknowledge. The acknowledge rises at the second ``clk`` edge after the edge that accepts the TUSER beat, with the flags. The acknowledge crosses back through a two-stage synchronizer, the ring side drops the request, the ``clk`` side drops the acknowledge when it sees the request low, and the commit is complete when the ring side sees the acknowledge low.
+A write to ``COMMIT`` copies the shadow set into the commit set in the same ``ring_clk`` cycle and raises the request. The request crosses to ``clk`` through a two-stage synchronizer. The ``clk`` domain takes the commit at the second ``clk`` edge after the edge that accepts a TUSER beat if, in the cycle before that edge, the synchronized request is high and the acknowledge low. It then copies the commit set into the active set and raises the acknowledge, with the flags. Counting edges at the ports, a TUSER beat accepted at the first ``clk`` edge after the ``ring_clk`` edge that raises the request can take the commit, and one accepted from the second on takes it, since the request's bound of one ``clk`` period brings it to the first stage before that edge: the ``clk`` tree reaches the first stage at least 8.5 ps later than the ``ring_clk`` tree reaches the request flip-flop. In the 941 ps grade a beat accepted at a ``clk`` edge up to 9 ps before the ``ring_clk`` edge can take it too (``make commit-window`` on release 2.3's layout). The acknowledge crosses back through a two-stage synchronizer, the ring side drops the request, the ``clk`` side drops the acknowledge when it sees the request low, and the commit is complete when the ring side sees the acknowledge low.
 
 The commit set has no reset and changes only in a commit. A commit is refused while the request or the synchronized acknowledge is high: the word returns with ``refused`` set, ``STATUS`` bit 2 is set, and the commit set and shadow set are unchanged. An accepted commit clears ``STATUS`` bit 2. ``STATUS`` bit 0 is high while the request or the synchronized acknowledge is high. After a take, counted as in the lag tables below, replies up to ``ring_clk`` edge 5 read bit 0 as 1, and it can read 0 from edge 6; the crossings' bounds in the layout (one ``ring_clk`` period for the acknowledge each way, one ``clk`` period for the request) let it read 1 up to edge 8, and from edge 9 it reads 0. Shadow writes are accepted at any time, including while a commit is pending.
 
