@@ -6,7 +6,7 @@ Rubicon-ROT is delivered as a hard block in two speed grades, release 1.0 at 941
 Views
 -----
 
-In release 2.2, as in releases 2.0 and 2.1, the delivered database of each grade is its low-power base's spare database, whose views ``make lp-views GRADE=lp`` and ``make lp-views GRADE=lp_fast`` write into ``build/lp/handoff_lp`` and ``build/lp_fast/handoff_lp`` (sections Release 2.0, Release 2.1 and Release 2.2 below say what differs; the base's SDC views are described in section Release 2.2). In release 1.4 the delivered database of each grade was its metal database (:doc:`specification`, section Metal-only ECO), release 1.3's spare database (section Spare cells) with ``STATUS`` bit 4 built from its spare cells in metal alone. ``make views`` writes its hand-off views into ``build/flow/handoff_metal``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_metal``, each with a spare map ``rubicon_rot_spare_map.tsv`` that marks the spares used and what remains per region (``make metal-views``). ``make spares-views`` still writes release 1.3's views into ``handoff_spares``, ``make eco-views`` release 1.2's into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all eight sets. The figures below are those of the release run of both grades (run record "Release 1.4") unless a section names another.
+In release 2.3, as in releases 2.0 to 2.2, the delivered database of each grade is its low-power base's spare database, whose views ``make lp-views GRADE=lp`` and ``make lp-views GRADE=lp_fast`` write into ``build/lp/handoff_lp`` and ``build/lp_fast/handoff_lp`` (sections Release 2.0 to Release 2.3 below say what differs; the base's SDC views are described in sections Release 2.2 and Release 2.3). In release 1.4 the delivered database of each grade was its metal database (:doc:`specification`, section Metal-only ECO), release 1.3's spare database (section Spare cells) with ``STATUS`` bit 4 built from its spare cells in metal alone. ``make views`` writes its hand-off views into ``build/flow/handoff_metal``, and ``make views GRADE=fast`` those of the faster grade into ``build/fast/handoff_metal``, each with a spare map ``rubicon_rot_spare_map.tsv`` that marks the spares used and what remains per region (``make metal-views``). ``make spares-views`` still writes release 1.3's views into ``handoff_spares``, ``make eco-views`` release 1.2's into ``handoff_eco`` and ``make recover-views`` release 1.1's into ``handoff``, and ``make signoff`` builds all eight sets. The figures below are those of the release run of both grades (run record "Release 1.4") unless a section names another.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +317,21 @@ Release 2.2 builds both grades of the low-power base again from synthesis, which
      - 58.76 and 62.01 mW at TT on the sign-off workload, leakage 1.055 and 1.056 mW
    * - timing views
      - the same arcs and port budgets, with release 2.2's own figures
+
+Release 2.3
+-----------
+
+Release 2.3 changes the base's SDC views alone. Release 2.2's views named each driving cell with the library of the SS Liberty, as the router's timer wrote them, so a timer that had read only the TT or the FF Liberty stopped reading a view at its first driving cell and lost the rest of it. Release 2.3's views name the driving cell (``BUFx4_ASAP7_75t_R``) without a library, and each view reads with the Liberty of any one corner. Every other view, the database, the netlist and the layout are release 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.3 against release 2.2
+   * - SDC views
+     - the same constraints; each ``set_driving_cell`` without ``-library``, and one more header line that says so
+   * - what was checked on the SDC views
+     - ``make sdc-readback`` as in release 2.2, with the kit's Liberty of SS, TT and FF in turn: each view read without a message at each corner, with the same figures as at SS
+   * - GDS, DEF, netlist, abstract, Liberty, SPEF, spare map
+     - release 2.2's

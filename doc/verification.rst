@@ -204,7 +204,9 @@ Constraints of the low-power base
 
 Every step of the base reads the constraint files of its mode as the settings list them (``func_sdc``, ``shift_sdc``): the mode's file, then ``constraints/eco_status.sdc`` and ``constraints/status_tlast.sdc``. ``make synth-sdc-check`` (in ``make test`` and the base's own checks) compares the files that synthesis read, in both of its builds, and those named in its stamp with that list, and ``make synth-sdc-check-fault`` shows it failing on a record and a stamp without the last file.
 
-The base's SDC views are written by the router's timer after it has read the mode's files on the delivered database with its parasitics at SS, TT and FF, so each holds the grade's period, every port delay and every exception as numbers and object names, with each port budget referred to the register clock pin nearest the mean arrival at all three corners. ``scripts/sdc_view.py`` adds a header and, before each exception, the comment of the exception it came from, and fails on an exception that none matches. ``make sdc-readback`` (in ``make lp-view-checks``) reads each view in OpenSTA started clean, with the kit's SS Liberty, the SRAM's and the delivered netlist, and nothing of the flow. It fails on any message while the view is read, which is how an unmatched object shows; on any warning of OpenSTA's ``check_setup`` (unconstrained endpoints, unclocked registers, ports without delays, several clocks on a pin, loops); on a ``clk`` period other than the grade's; and on a view that sources a file or names the flow's variables. Two classes are counted and accepted: register clock pins on a net that a tie cell drives (the 128 spare flip-flops), and, in shift mode, endpoints that OpenSTA leaves untimed behind the 23 clock gates, since it passes no edge through a gate whose test enable is held at 1; with only the gates' test enables then held at 0 none of them may remain. ``make sdc-readback-fault`` plants six faults in copies of the views (a pin that the netlist lacks, an output without delays in each mode, the period as the flow's variable, ``ring_clk`` left out, and the mode's files joined as they are), and each must fail for its reason.
+The base's SDC views are written by the router's timer after it has read the mode's files on the delivered database with its parasitics at SS, TT and FF, so each holds the grade's period, every port delay and every exception as numbers and object names, with each port budget referred to the register clock pin nearest the mean arrival at all three corners. ``scripts/sdc_view.py`` adds a header and, before each exception, the comment of the exception it came from, and fails on an exception that none matches. It also names each driving cell by its cell alone, since the timer writes it with the library of the first corner it read (SS), and a view so bound stops at its first driving cell when it is read with another corner's Liberty. ``make sdc-readback`` (in ``make lp-view-checks``) reads each view in OpenSTA started clean, with the kit's Liberty of one corner (SS, TT and FF in turn), the SRAM's and the delivered netlist, and nothing of the flow. It fails on any message while the view is read, which is how an unmatched object shows; on any warning of OpenSTA's ``check_setup`` (unconstrained endpoints, unclocked registers, ports without delays, several clocks on a pin, loops); on a ``clk`` period other than the grade's; and on a view that sources a file or names the flow's variables. Two classes are counted and accepted: register clock pins on a net that a tie cell drives (the 128 spare flip-flops), and, in shift mode, endpoints that OpenSTA leaves untimed behind the 23 clock gates, since it passes no edge through a gate whose test enable is held at 1; with only the gates' test enables then held at 0 none of them may remain. ``make sdc-readback-fault`` plants seven faults in copies of the views (a pin that the netlist lacks, an output without delays in each mode, the period as the flow's variable, ``ring_clk`` left out, the mode's files joined as they are, and the driving cells bound to the SS library, read at FF), and each must fail for its reason. Release 2.2's views, read at TT, fail the read-back with the library not found and the rest of the view unread.
+
+``make commit-window`` (in ``make lp-view-checks``) is a report, not a check: at SS, TT and FF, OpenSTA started clean reads the functional view, the delivered netlist and its parasitics and prints the clock arrivals at the commit request's flip-flop and at the first stage of its synchronizer, the request's arrival there, the hold slack of that stage against the request with the crossing's hold exception taken out of a copy of the view and no hold uncertainty, and the first stage's earliest clock arrival less the request flip-flop's latest. These give the ``clk`` edges that can and that must take a commit (:doc:`interface`, section Commit handshake). It fails when a figure is missing or the hold exception is not found once in the view; a view without the exception was seen to fail it.
 
 Release 1.2 ECO
 ---------------
@@ -496,6 +498,9 @@ Planted TLAST faults at one period
 Bit 4 prediction of the framing run
    The framing run drives TLAST out of place on purpose and reads no ``STATUS``, so its prediction of bit 4 is never compared with a reply.
 
+Which TUSER beat takes a commit
+   The bench starts no tile while a commit is crossing, so no test at the ports times the TUSER beat that takes a commit against the ``ring_clk`` edge that raises the request. The rule that the interface gives (section Commit handshake) is derived from the RTL and from the delivered layout's figures (``make commit-window``), not simulated.
+
 Shift of the base's SRAM gates
    The top-level bench never raises ``scan_en``. The SRAM gates in shift are simulated only by the wrapper's unit bench (``make sram-gate``), and sign-off sets aside the mutants that show only in shift.
 
@@ -549,6 +554,9 @@ Hand-off views
 
 Shift mode of the SDC read-back
    OpenSTA, which reads the base's SDC views back, passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode it leaves the registers behind the 23 gates untimed (10,716 endpoints). The read-back shows that the view constrains them by releasing only the gates' test enables, not by timing shift as the view states it; sign-off's timer times them.
+
+SDC views of release 2.2 bound to the SS library (closed in release 2.3)
+   Release 2.2's SDC views named each driving cell with the SS library, so a timer with only the TT or the FF Liberty stopped reading them at the first driving cell and lost the rest of the view. The read-back read them at SS alone. From release 2.3 the driving cells name no library and each view is read back at all three corners.
 
 SDC views of releases 1.0 to 1.4
    The SDC views of releases 1.0 to 1.4 stay as released: each mode's constraint file joined with the changes' bounds, which need the flow's period variable and the sign-off helper. Only the base's views are written by the timer and read back.
