@@ -52,8 +52,13 @@ Each release of Rubicon-ROT is one commit, which a release run cloned into an em
      - spare database of the low-power base, synthesized with the flag bounds; SDC views written by the timer
      - :doc:`../runs/release_2_2`
      - 0 for ``make signoff`` (the base); releases 1.0 to 1.4 not run again
+   * - 2.3
+     - 28eb999
+     - release 2.2's spare database; SDC views that read at any corner
+     - :doc:`../runs/release_2_3`
+     - 0 for ``make signoff`` (the base); releases 1.0 to 1.4 not run again
 
-Releases 1.0 to 1.4 are rebuilt at the head of the repository by ``make signoff-releases``. It first runs ``make test-releases``, then builds both grades side by side into ``build/flow`` (941 ps) and ``build/fast`` (888 ps), each from the RTL through the frozen, recovered, ECO, spare and metal layouts and the hand-off views of the last four (``handoff``, ``handoff_eco``, ``handoff_spares`` and ``handoff_metal``). It signs off all ten layouts with the release bars, runs the project's own checks on the recovered, ECO, spare and metal databases, compares every abstract with release 1.0's, and checks that release 1.0's rebuilt abstract equals the committed copy, ``views/release_1_0/rubicon_rot.lef``. Its exit status is 2, from release 1.4's listed reach miss alone (section Release 1.4). Each level can also be built alone, as given in its section, and ``GRADE=fast`` builds the faster grade's level into ``build/fast``. Releases 2.0 and 2.1 are rebuilt from their own commits, because the head carries later changes of the base.
+Releases 1.0 to 1.4 are rebuilt at the head of the repository by ``make signoff-releases``. It first runs ``make test-releases``, then builds both grades side by side into ``build/flow`` (941 ps) and ``build/fast`` (888 ps), each from the RTL through the frozen, recovered, ECO, spare and metal layouts and the hand-off views of the last four (``handoff``, ``handoff_eco``, ``handoff_spares`` and ``handoff_metal``). It signs off all ten layouts with the release bars, runs the project's own checks on the recovered, ECO, spare and metal databases, compares every abstract with release 1.0's, and checks that release 1.0's rebuilt abstract equals the committed copy, ``views/release_1_0/rubicon_rot.lef``. Its exit status is 2, from release 1.4's listed reach miss alone (section Release 1.4). Each level can also be built alone, as given in its section, and ``GRADE=fast`` builds the faster grade's level into ``build/fast``. Releases 2.0 to 2.2 are rebuilt from their own commits, because the head carries later changes of the base.
 
 Release 1.0
 -----------
@@ -497,4 +502,13 @@ Release 2.2 is commit 1d7fa74. Synthesis of the base now reads the bounds of the
      - pass, both modes
      - pass, both modes
 
-Release 2.2 is rebuilt at the head of the repository by ``make signoff``, and one grade by ``make lp-signoff-grade GRADE=lp`` or ``GRADE=lp_fast``.
+Release 2.2 is rebuilt from its own commit, since release 2.3 writes the SDC views anew.
+
+Release 2.3
+-----------
+
+Release 2.3 is commit 28eb999. It keeps release 2.2's layout and changes the base's SDC views alone: each driving cell is named without the SS library that the router's timer wrote with it, so each view reads with the Liberty of any one corner, where release 2.2's stopped at its first driving cell without the SS Liberty and lost the rest. The read-back now reads each view at SS, TT and FF, and fails on release 2.2's views at TT. A new report, ``make commit-window``, gives the figures behind the interface's rule for the TUSER beat that takes a commit (:doc:`interface`, section Commit handshake, whose rule was corrected for this release to the one the design keeps).
+
+``make signoff`` took 29 minutes 41 seconds on a clean clone of 28eb999 and ended with exit 0: both grades in SIGNOFF PASS (29 items passed each) with ``lock`` and ``record`` passed and every own check passed. The netlists, DEFs and every hand-off view but the SDC views are byte for byte release 2.2's, and the GDS differ only in their dates, so release 2.2's figures above stand for release 2.3. ``make signoff-releases`` was not run for this release; release 2.3 changes no step that it runs (the read-back, the view script and the new report serve the base alone).
+
+Release 2.3 is rebuilt at the head of the repository by ``make signoff``, and one grade by ``make lp-signoff-grade GRADE=lp`` or ``GRADE=lp_fast``.

@@ -286,3 +286,12 @@ Each run that decided something about the layout has a record in this folder. Th
      - 0
      - 18,006 and 18,049 (base)
      - release 2.2, both grades of the base synthesized with the flag bounds and laid out again, SDC views written by the timer and read back (make signoff, exit 0, 25 min)
+   * - :doc:`release_2_3`
+     - release sign-off
+     - +9.5 and +11.2 (base)
+     - 0
+     - +7.9 and +9.0 (base, FF)
+     - no overflow
+     - 0
+     - 18,006 and 18,049 (base)
+     - release 2.3, release 2.2's layout with SDC views that read at any corner, read back at SS, TT and FF; commit window report (make signoff, exit 0, 30 min)
