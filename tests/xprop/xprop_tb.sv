@@ -109,6 +109,28 @@ module xprop_tb;
     end
   end
 
+  // scan_out is driven low until the chains are stitched after placement (Interface, Scan), so on the RTL and the
+  // synthesized netlist every bit must read 0 from time zero; on a stitched netlist the chains drive it, with values
+  // that need not be known in functional mode, and no bit may float
+  bit scan_stitched = 1'b0;
+  int scan_checks = 0;
+
+  initial scan_stitched = $test$plusargs("scan_stitched");
+
+  always @(negedge clk) begin
+    if (!done) begin
+      scan_checks++;
+      if (!scan_stitched && scan_out !== 16'h0000) begin
+        fail("scan_out", $sformatf("%b, not low before the chains are stitched", scan_out));
+      end
+      if (scan_stitched) begin
+        foreach (scan_out[chain]) begin
+          if (scan_out[chain] === 1'bz) fail($sformatf("scan_out[%0d]", chain), "z on a stitched netlist");
+        end
+      end
+    end
+  end
+
   always @(negedge ring_clk) begin
     if (ring_rst_n && !done) begin
       ring_checks++;
@@ -176,6 +198,8 @@ module xprop_tb;
     done = 1'b1;
 
     $display("clk cycles checked %0d, ring cycles checked %0d", clk_checks, ring_checks);
+    $display("scan_out checked in %0d clk cycles from time zero, %s", scan_checks,
+             scan_stitched ? "stitched: no bit floating" : "not stitched: every bit low");
     $display("beats in %0d, beats out %0d, ring words out %0d", beats_in, beats_out, ring_words_out);
     $display("FIGURE xprop_errors %0d", errors);
     if (beats_out < OUT_BEATS || ring_words_out == 0) begin
