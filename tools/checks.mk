@@ -20,14 +20,14 @@ POPPY = timeout $(CHECKS_TIMEOUT) poppy sim --timescale 1ns/1ps --seed 1 --threa
 
 # verdict on the log $(1): exit code 0 in status, and $(2) as the last line with Verilator's closing report left out
 define checks_verdict
-	grep -E '^(ERROR|FIGURE|%Error|%Fatal|FATAL|error|clk cycles|beats in)' $(1) | head -40; \
+	grep -E '^(ERROR|FIGURE|%Error|%Fatal|FATAL|error|clk cycles|scan_out checked|beats in)' $(1) | head -40; \
 	last=$$(grep -v -E '^- |^[[:space:]]*$$' $(1) | tail -n 1); \
 	if [ $$status -ne 0 ] || [ "$$last" != "$(2)" ]; then echo "FAIL $(3): exit $$status, last line: $$last"; exit 1; fi; \
 	echo "PASS $(3)"
 endef
 
 .PHONY: checks latency latency-verilator xprop xprop-rtl xprop-netlist xprop-final scan-sim scan-sim-final checks-faults latency-fault xprop-fault \
-  scan-fault scan-final-fault scan-trace-fault scan-spare-fault
+  xprop-scan-fault scan-fault scan-final-fault scan-trace-fault scan-spare-fault
 
 checks: latency xprop scan-sim
 
@@ -99,7 +99,7 @@ xprop-final: $(CHECKS_CELLS)/done tests/xprop/xprop_tb.sv
 	@test -f $(CHECKS_FINAL_NETLIST) || { echo "FAIL xprop on the final netlist: no $(CHECKS_FINAL_NETLIST)"; exit 1; }
 	@$(call checks_netlist_files,$(CHECKS_FINAL_NETLIST),tests/xprop/xprop_tb.sv,$(CHECKS_DIR)/xprop/final/files.f)
 	@$(POPPY) -f $(CHECKS_DIR)/xprop/final/files.f -nospecify --top xprop_tb --cache $(CHECKS_DIR)/xprop/final/cache \
-	  +cycles=$(XPROP_CYCLES) > $(CHECKS_DIR)/xprop/final/run.log 2>&1; status=$$?; \
+	  +cycles=$(XPROP_CYCLES) +scan_stitched > $(CHECKS_DIR)/xprop/final/run.log 2>&1; status=$$?; \
 	$(call checks_verdict,$(CHECKS_DIR)/xprop/final/run.log,XPROP PASS,xprop on the final netlist)
 
 # chains of the netlist $(1) into the folder $(2), as plusargs in chains.txt and in shift order in order.tsv, for the check $(3)
@@ -140,7 +140,7 @@ scan-sim-final: $(CHECKS_CELLS)/done tests/scan/scan_tb.sv scripts/scan_chains.p
 	@$(call scan_shift,$(CHECKS_FINAL_NETLIST),$(CHECKS_DIR)/scan_final/chains.txt,$(CHECKS_DIR)/scan_final,scan-sim-final)
 
 # Each check once more on a bad input, where it must fail for the reason planted.
-checks-faults: latency-fault xprop-fault scan-fault
+checks-faults: latency-fault xprop-fault xprop-scan-fault scan-fault
 
 latency-fault: $(CHECKS_RTL) $(CHECKS_RAM) tests/latency/latency_tb.sv
 	@mkdir -p $(CHECKS_DIR)/fault
@@ -158,6 +158,19 @@ xprop-fault: $(CHECKS_RTL)
 	  CHECKS_RTL="$(addprefix $(CHECKS_DIR)/fault/rtl/,$(notdir $(CHECKS_RTL)))" > $(CHECKS_DIR)/fault/xprop.log 2>&1
 	@grep -m 1 'ERROR at .* s_axis_tready is x' $(CHECKS_DIR)/fault/xprop.log
 	@echo "PASS xprop-fault: fails with the reset of target removed"
+
+# the top level's line that drives scan_out low before the chains are stitched is removed, so the port is left
+# undriven: x in the RTL, where it is a variable
+xprop-scan-fault: $(CHECKS_RTL)
+	@rm -rf $(CHECKS_DIR)/fault_scan && mkdir -p $(CHECKS_DIR)/fault_scan/rtl
+	@cp $(CHECKS_RTL) $(CHECKS_DIR)/fault_scan/rtl/
+	@perl -0pi -e 's/\n\s*assign scan_out = .0;\n/\n/ or die "no line driving scan_out low\n"' \
+	  $(CHECKS_DIR)/fault_scan/rtl/rubicon_rot.sv
+	@test $$(diff $(filter %/rubicon_rot.sv,$(CHECKS_RTL)) $(CHECKS_DIR)/fault_scan/rtl/rubicon_rot.sv | grep -c '^[<>]') -eq 1
+	@! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xprop-rtl CHECKS_DIR=$(CHECKS_DIR)/fault_scan \
+	  CHECKS_RTL="$(addprefix $(CHECKS_DIR)/fault_scan/rtl/,$(notdir $(CHECKS_RTL)))" > $(CHECKS_DIR)/fault_scan/xprop.log 2>&1
+	@grep -m 1 -E 'ERROR at .* scan_out is [xz]{16}, not low before the chains are stitched' $(CHECKS_DIR)/fault_scan/xprop.log
+	@echo "PASS xprop-scan-fault: fails with the line driving scan_out low removed"
 
 # one scan input pin, about a third of the way into the netlist's flops, is tied low, which the trace must refuse
 scan-fault: $(CHECKS_CELLS)/done
