@@ -35,14 +35,18 @@ include eco/eco.mk
 include tb_lp/lp_bench.mk
 include scripts/spares.mk
 
-.PHONY: test test-releases test-fast test-lp test-lp-fast test-base-sources signoff-ci-lp signoff-ci-lp-fast signoff-releases signoff-base signoff-lp-grade signoff-lp-fast-grade model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image abstract-reference abstract-reference-check
+.PHONY: test test-releases test-fast test-lp test-lp-fast test-base-sources lp-xprop-rtl signoff-ci-lp signoff-ci-lp-fast signoff-releases signoff-base signoff-lp-grade signoff-lp-fast-grade model-test model-accuracy vectors signoff-ci signoff-ci-eco signoff-ci-metal early signoff signoff-release-1.0 signoff-fast signoff-grade layout_image spares_image metal_image abstract-reference abstract-reference-check
 
 # checks of every landing, on the delivered design: both grades of the low-power base
 # the sources' checks and the two flows run side by side, each sign-off run with half the jobs
 test: model-test lp-src
 	$(MAKE) --no-print-directory -O -j 3 -k test-base-sources test-lp test-lp-fast SIGNOFF_JOBS=6
 
-test-base-sources: signoff-ci-lp signoff-ci-lp-fast lp-bench-fault sram-gate check_floorplan_test
+test-base-sources: signoff-ci-lp signoff-ci-lp-fast lp-bench-fault sram-gate check_floorplan_test lp-xprop-rtl
+
+# the four-state check on the base's RTL, which both grades share, and once more with scan_out left undriven
+lp-xprop-rtl:
+	$(MAKE) --no-print-directory GRADE=lp xprop-rtl xprop-scan-fault
 
 # checks of releases 1.0 to 1.4 that the delivered base no longer needs on every landing
 test-releases: model-test signoff-ci signoff-ci-eco signoff-ci-metal metal-bench-old place_detail check_floorplan early checks equivalence test-fast
@@ -223,7 +227,7 @@ lp-equivalence: lp-base
 	$(MAKE) --no-print-directory equivalence EQ_NEEDS= EQ_NETLIST=$(FLOW_DIR)/spares.v EQ_NAME=equivalence_lp
 
 lp-checks: lp-base
-	$(MAKE) --no-print-directory -k latency xprop-rtl xprop-netlist xprop-final scan-sim-final scan-spare-fault \
+	$(MAKE) --no-print-directory -k latency xprop-rtl xprop-scan-fault xprop-netlist xprop-final scan-sim-final scan-spare-fault \
 	  spare-check spare-check-fault vt-mix-rvt-fault synth-sdc-check synth-sdc-check-fault $(LP_SPARES) \
 	  CHECKS_FINAL_NETLIST=$(FLOW_DIR)/spares.v
 
