@@ -71,6 +71,33 @@ synth-sdc-check-fault: $(NETLIST)
 	@grep -m 1 "^FAIL: .*inputs.sha: stamps .*, the mode has" $(SDC_FAULT_DIR)/stamp.log
 	@echo "PASS synth-sdc-check-fault: fails on a record and on a stamp without $(lastword $(FUNC_SDC))"
 
+# The netlist's synthesis run must warn of nothing and must have ended its self-check proof. Synthesis ties a port
+# or wire without a driver low and warns (WIR-001), so the netlist of an RTL whose scan_out is left undriven is the
+# same as that of the RTL that drives it low; this warning is the only trace of it after the RTL.
+define synth_warning_check
+	test -f $(1) || { echo "FAIL synth-warning-check: no log $(1)"; exit 1; }; \
+	grep -q '^Note: \[PROOF-001\] self-check: proved' $(1) || { echo "FAIL synth-warning-check: $(1) has no proof note"; exit 1; }; \
+	count=$$(grep -c -i -E '^(warning|error)' $(1)); \
+	if [ $$count -ne 0 ]; then grep -i -E '^(warning|error)' $(1) | head -5; echo "FAIL synth-warning-check: $$count warning lines in $(1)"; exit 1; fi; \
+	echo "PASS synth-warning-check: no warning in $(1)"
+endef
+
+.PHONY: synth-warning-check synth-warning-check-fault
+synth-warning-check: $(NETLIST)
+	@$(call synth_warning_check,$(FLOW_LOGS)/synth.log)
+
+# the check on a copy of the log with the warning that synthesis gives the RTL without the line driving scan_out low,
+# and on a copy cut short before the proof
+synth-warning-check-fault: $(NETLIST)
+	@mkdir -p $(SDC_FAULT_DIR)
+	@sed '$$i Warning: [WIR-001] rtl_lp/rubicon_rot.sv:26: scan_out[15:0] is read but has no driver' $(FLOW_LOGS)/synth.log > $(SDC_FAULT_DIR)/synth_undriven.log
+	@! ( $(call synth_warning_check,$(SDC_FAULT_DIR)/synth_undriven.log) ) > $(SDC_FAULT_DIR)/undriven.log
+	@grep -m 1 "^FAIL synth-warning-check: 1 warning lines in" $(SDC_FAULT_DIR)/undriven.log
+	@sed '/PROOF-001/,$$d' $(FLOW_LOGS)/synth.log > $(SDC_FAULT_DIR)/synth_cut.log
+	@! ( $(call synth_warning_check,$(SDC_FAULT_DIR)/synth_cut.log) ) > $(SDC_FAULT_DIR)/cut.log
+	@grep -m 1 "^FAIL synth-warning-check: .* has no proof note" $(SDC_FAULT_DIR)/cut.log
+	@echo "PASS synth-warning-check-fault: fails on a log with a net without a driver and on one cut before the proof"
+
 # layout stages, each from the database of the one before
 # a stage depends on its stamp alone, so it runs again only when the content of its inputs changes
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
