@@ -84,14 +84,14 @@ signoff-ci-lp: lp-src
 signoff-ci-lp-fast: lp-src
 	signoff run signoff/rubicon_rot_lp_fast.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-fast
 
-# each grade of the base: the constraint files that synthesis read, then placement, its floorplan check, early sign-off
+# each grade of the base: the constraint files that synthesis read and its warnings, then placement, its floorplan check, early sign-off
 # and the placed netlist's equivalence
 # one job each, since the placed netlist that the equivalence check reads has no rule of its own
 test-lp:
-	$(MAKE) --no-print-directory -j 1 GRADE=lp synth-sdc-check synth-sdc-check-fault place_detail check_floorplan early equivalence
+	$(MAKE) --no-print-directory -j 1 GRADE=lp synth-sdc-check synth-sdc-check-fault synth-warning-check synth-warning-check-fault place_detail check_floorplan early equivalence
 
 test-lp-fast:
-	$(MAKE) --no-print-directory -j 1 GRADE=lp_fast synth-sdc-check synth-sdc-check-fault place_detail check_floorplan early equivalence
+	$(MAKE) --no-print-directory -j 1 GRADE=lp_fast synth-sdc-check synth-sdc-check-fault synth-warning-check synth-warning-check-fault place_detail check_floorplan early equivalence
 
 # constraints and taps on the placed layout
 early: place_detail
@@ -228,7 +228,8 @@ lp-equivalence: lp-base
 
 lp-checks: lp-base
 	$(MAKE) --no-print-directory -k latency xprop-rtl xprop-scan-fault xprop-netlist xprop-final scan-sim-final scan-spare-fault \
-	  spare-check spare-check-fault vt-mix-rvt-fault synth-sdc-check synth-sdc-check-fault $(LP_SPARES) \
+	  spare-check spare-check-fault vt-mix-rvt-fault synth-sdc-check synth-sdc-check-fault \
+	  synth-warning-check synth-warning-check-fault $(LP_SPARES) \
 	  CHECKS_FINAL_NETLIST=$(FLOW_DIR)/spares.v
 
 lp-vt-mix: lp-base
