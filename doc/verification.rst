@@ -62,6 +62,8 @@ Both resets are asserted from time zero. ``rst_n`` is released after 16 ``clk`` 
    * - ``ring_clk``
      - ``ring_out_valid``, and ``ring_out_data`` while ``ring_out_valid`` is high
 
+``scan_out`` is checked at every falling ``clk`` edge from time zero, in reset too. On the RTL and the synthesized netlist, where the chains are not yet stitched, every bit must read 0 (:doc:`interface`, section Scan). The final netlist runs with ``+scan_stitched``: there the chains drive ``scan_out``, whose values in functional mode need not be known, and the check fails only on a bit that floats (Z).
+
 The traffic runs for 40,000 ``clk`` cycles after the reset. Input beats are offered in 90% of cycles, with TUSER every 4,096 beats, and the sink is ready in 80%. The ring first writes the registers of the 10 degree set and a commit, then sends random reads and writes of addresses 0 to 9, some of them for other channels. The run fails on any unknown value, and also when fewer than one whole output tile (3,136 beats) or no ring word left the block, because the data outputs would then not have been checked.
 
 ``make xprop`` runs both (about 3 seconds on the RTL and 5 on the netlist). The kit has Verilog models of its RVT cells only, so the rule makes LVT and SLVT models from them by renaming, in ``build/checks/cells``. It notes when RTL files are newer than the netlist, and fails when there is no netlist.
@@ -92,6 +94,8 @@ The traffic runs for 40,000 ``clk`` cycles after the reset. Input beats are offe
      - 0
 
 The three ran on commit d15be6e, with the netlists built from it (40,165 synthesized cells, 43,348 placed ones in the final netlist). Four whole tiles went in and two and a third came out, and all three gave the same counts. ``make xprop-fault`` removes the reset of the input unit's buffer select (``target`` in ``rot_in_pack``) in a copy of the RTL. The check then fails as soon as the synchronized reset ends, three cycles after ``rst_n`` is released (``s_axis_tready is x`` at 17.9 ns).
+
+``make xprop-scan-fault`` removes the top level's line that drives ``scan_out`` low in a copy of the RTL, and passes only when exactly that line changed and the check fails on ``scan_out``. On the base's RTL it fails at the first falling edge, at 0.941 ns, with ``scan_out is xxxxxxxxxxxxxxxx, not low before the chains are stitched``: the port is a variable in the RTL, so it reads X, not Z. ``make test`` runs the check and this fault on the base's RTL, which both grades share (``make lp-xprop-rtl``: 40,015 edges of ``scan_out`` checked on commit c79b020), and the base's own checks in ``make signoff`` run both with the check of the synthesized and final netlists.
 
 Scan shift
 ----------
@@ -203,6 +207,11 @@ Constraints of the low-power base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every step of the base reads the constraint files of its mode as the settings list them (``func_sdc``, ``shift_sdc``): the mode's file, then ``constraints/eco_status.sdc`` and ``constraints/status_tlast.sdc``. ``make synth-sdc-check`` (in ``make test`` and the base's own checks) compares the files that synthesis read, in both of its builds, and those named in its stamp with that list, and ``make synth-sdc-check-fault`` shows it failing on a record and a stamp without the last file.
+
+Synthesis warnings of the low-power base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make synth-warning-check`` (in ``make test`` and the base's own checks) fails when the log of the netlist's synthesis run holds a warning or error line, or lacks the end of the run's self-check proof; the logs of both grades hold none. Synthesis ties a port or wire without a driver low and only warns, so this check is what sees such a net in the netlist's run. ``make synth-warning-check-fault`` shows it failing on a copy of the log with the warning that synthesis gave the RTL without the line driving ``scan_out`` low (in ``make test`` on commit c79b020 with that line removed), and on a copy cut before the proof. The unit-count build keeps the hierarchy, so it warns that the crossings' constraints name pins of flattened modules that it does not have (24 lines); its log is not checked.
 
 The base's SDC views are written by the router's timer after it has read the mode's files on the delivered database with its parasitics at SS, TT and FF, so each holds the grade's period, every port delay and every exception as numbers and object names, with each port budget referred to the register clock pin nearest the mean arrival at all three corners. ``scripts/sdc_view.py`` adds a header and, before each exception, the comment of the exception it came from, and fails on an exception that none matches. It also names each driving cell by its cell alone, since the timer writes it with the library of the first corner it read (SS), and a view so bound stops at its first driving cell when it is read with another corner's Liberty. ``make sdc-readback`` (in ``make lp-view-checks``) reads each view in OpenSTA started clean, with the kit's Liberty of one corner (SS, TT and FF in turn), the SRAM's and the delivered netlist, and nothing of the flow. It fails on any message while the view is read, which is how an unmatched object shows; on any warning of OpenSTA's ``check_setup`` (unconstrained endpoints, unclocked registers, ports without delays, several clocks on a pin, loops); on a ``clk`` period other than the grade's; and on a view that sources a file or names the flow's variables. Two classes are counted and accepted: register clock pins on a net that a tie cell drives (the 128 spare flip-flops), and, in shift mode, endpoints that OpenSTA leaves untimed behind the 23 clock gates, since it passes no edge through a gate whose test enable is held at 1; with only the gates' test enables then held at 0 none of them may remain. ``make sdc-readback-fault`` plants seven faults in copies of the views (a pin that the netlist lacks, an output without delays in each mode, the period as the flow's variable, ``ring_clk`` left out, the mode's files joined as they are, and the driving cells bound to the SS library, read at FF), and each must fail for its reason. Release 2.2's views, read at TT, fail the read-back with the library not found and the rest of the view unread.
 
@@ -500,6 +509,9 @@ Bit 4 prediction of the framing run
 
 Which TUSER beat takes a commit
    The bench starts no tile while a commit is crossing, so no test at the ports times the TUSER beat that takes a commit against the ``ring_clk`` edge that raises the request. The rule that the interface gives (section Commit handshake) is derived from the RTL and from the delivered layout's figures (``make commit-window``), not simulated.
+
+``scan_out`` before the stitch
+   Synthesis ties a port without a driver low and only warns, so the RTL without the line that drives ``scan_out`` low gives the same netlist as the RTL with it, and the same placed layout: in ``make test`` on commit c79b020 with the line removed, the synthesized netlists of both grades and the 941 ps grade's placed DEF and netlist were byte-identical to those of the unchanged commit. No output of any netlist can show the line missing. The four-state check on the RTL and the synthesis warning check see it; the top-level bench does not look at ``scan_out``.
 
 Shift of the base's SRAM gates
    The top-level bench never raises ``scan_en``. The SRAM gates in shift are simulated only by the wrapper's unit bench (``make sram-gate``), and sign-off sets aside the mutants that show only in shift.
