@@ -57,6 +57,11 @@ Each release of Rubicon-ROT is one commit, which a release run cloned into an em
      - release 2.2's spare database; SDC views that read at any corner
      - :doc:`../runs/release_2_3`
      - 0 for ``make signoff`` (the base); releases 1.0 to 1.4 not run again
+   * - 2.4
+     - 4235ab3
+     - release 2.3's spare database; checks of ``scan_out`` before the stitch and of the synthesis warnings
+     - :doc:`../runs/release_2_4`
+     - 0 for ``make signoff`` (the base); releases 1.0 to 1.4 not run again
 
 Releases 1.0 to 1.4 are rebuilt at the head of the repository by ``make signoff-releases``. It first runs ``make test-releases``, then builds both grades side by side into ``build/flow`` (941 ps) and ``build/fast`` (888 ps), each from the RTL through the frozen, recovered, ECO, spare and metal layouts and the hand-off views of the last four (``handoff``, ``handoff_eco``, ``handoff_spares`` and ``handoff_metal``). It signs off all ten layouts with the release bars, runs the project's own checks on the recovered, ECO, spare and metal databases, compares every abstract with release 1.0's, and checks that release 1.0's rebuilt abstract equals the committed copy, ``views/release_1_0/rubicon_rot.lef``. Its exit status is 2, from release 1.4's listed reach miss alone (section Release 1.4). Each level can also be built alone, as given in its section, and ``GRADE=fast`` builds the faster grade's level into ``build/fast``. Releases 2.0 to 2.2 are rebuilt from their own commits, because the head carries later changes of the base.
 
@@ -511,4 +516,13 @@ Release 2.3 is commit 28eb999. It keeps release 2.2's layout and changes the bas
 
 ``make signoff`` took 29 minutes 41 seconds on a clean clone of 28eb999 and ended with exit 0: both grades in SIGNOFF PASS (29 items passed each) with ``lock`` and ``record`` passed and every own check passed. The netlists, DEFs and every hand-off view but the SDC views are byte for byte release 2.2's, and the GDS differ only in their dates, so release 2.2's figures above stand for release 2.3. ``make signoff-releases`` was not run for this release; release 2.3 changes no step that it runs (the read-back, the view script and the new report serve the base alone).
 
-Release 2.3 is rebuilt at the head of the repository by ``make signoff``, and one grade by ``make lp-signoff-grade GRADE=lp`` or ``GRADE=lp_fast``.
+Release 2.3's layout and views are rebuilt at the head of the repository by ``make signoff``, as those of release 2.4.
+
+Release 2.4
+-----------
+
+Release 2.4 is commit 4235ab3. It keeps release 2.3's layout and views and adds two checks of the top level's line that drives ``scan_out`` low until the chains are stitched: the four-state check now holds every bit of ``scan_out`` at 0 on the RTL and the synthesized netlist and requires no floating bit on the stitched one, with a planted fault that removes the line, and the log of each grade's synthesis must hold no warning, since synthesis ties an undriven port low and only warns. ``make test`` runs both.
+
+``make signoff`` took 32 minutes 21 seconds on a clean clone of 4235ab3 and ended with exit 0: both grades in SIGNOFF PASS (29 items passed each) with ``lock`` and ``record`` passed and every own check passed, the new ones among them. Sign-off's figures are release 2.3's, so release 2.2's figures above stand for release 2.4. ``make signoff-releases`` was not run for this release; its four-state checks now apply the ``scan_out`` rule too, and were run on the RTL of releases 1.0 to 1.4 alone, where they passed.
+
+Release 2.4 is rebuilt at the head of the repository by ``make signoff``, and one grade by ``make lp-signoff-grade GRADE=lp`` or ``GRADE=lp_fast``.

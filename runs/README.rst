@@ -295,3 +295,12 @@ Each run that decided something about the layout has a record in this folder. Th
      - 0
      - 18,006 and 18,049 (base)
      - release 2.3, release 2.2's layout with SDC views that read at any corner, read back at SS, TT and FF; commit window report (make signoff, exit 0, 30 min)
+   * - :doc:`release_2_4`
+     - release sign-off
+     - +9.5 and +11.2 (base)
+     - 0
+     - +7.9 and +9.0 (base, FF)
+     - no overflow
+     - 0
+     - 18,006 and 18,049 (base)
+     - release 2.4, release 2.3's layout; the four-state check holds ``scan_out`` low before the stitch and the synthesis log must be free of warnings (make signoff, exit 0, 32 min)

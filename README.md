@@ -1,6 +1,6 @@
 # Rubicon-ROT
 
-Rubicon-ROT is one channel of the image registration stage of a reticle-inspection chip. It rotates and translates 64 x 64 tiles of 12-bit pixels by three shears, each a 64-point FFT, a phase ramp and an inverse FFT, and returns 56 x 56 tiles on AXI4-Stream. The block is hardened flat in ASAP7 on a 354.24 x 88.56 um outline with eight 256 x 128 SRAMs. The delivered design is the low-power base of release 2.3, in which each SRAM is clocked only when it is accessed, in two speed grades of the same RTL, outline and pins: 941 ps (1.0625 GHz) and 888 ps (1.125 GHz). The base has 44,163 and 44,829 placed cells, of which 40,304 and 40,487 are logic and 768 are spare cells for metal-only fixes.
+Rubicon-ROT is one channel of the image registration stage of a reticle-inspection chip. It rotates and translates 64 x 64 tiles of 12-bit pixels by three shears, each a 64-point FFT, a phase ramp and an inverse FFT, and returns 56 x 56 tiles on AXI4-Stream. The block is hardened flat in ASAP7 on a 354.24 x 88.56 um outline with eight 256 x 128 SRAMs. The delivered design is the low-power base of release 2.4, in which each SRAM is clocked only when it is accessed, in two speed grades of the same RTL, outline and pins: 941 ps (1.0625 GHz) and 888 ps (1.125 GHz). The base has 44,163 and 44,829 placed cells, of which 40,304 and 40,487 are logic and 768 are spare cells for metal-only fixes.
 
 <img src="doc/images/layout_lp.png" width="600" alt="Layout of the 941 ps base">
 
@@ -8,7 +8,7 @@ Rubicon-ROT is one channel of the image registration stage of a reticle-inspecti
 
 ## Targets and results
 
-Release 2.3 is commit 28eb999. It keeps release 2.2's layout and changes only the SDC views, which now read with the Liberty of any one corner. The targets are those of the specification (section Low-power base) and the grades' locked limits. Every figure is from the release run of release 2.2 ([runs/release_2_2.rst](runs/release_2_2.rst)), which release 2.3's run reproduced: the same netlists, DEFs and views but the SDC views, and sign-off's figures unchanged ([runs/release_2_3.rst](runs/release_2_3.rst)).
+Release 2.4 is commit 4235ab3. It keeps the layout and views of release 2.3 (commit 28eb999, which kept release 2.2's layout and made the SDC views read with the Liberty of any one corner) and adds checks that `scan_out` is driven low before the chains are stitched and that synthesis warns of nothing. The targets are those of the specification (section Low-power base) and the grades' locked limits. Every figure is from the release run of release 2.2 ([runs/release_2_2.rst](runs/release_2_2.rst)), which release 2.3's run reproduced: the same netlists, DEFs and views but the SDC views, and sign-off's figures unchanged ([runs/release_2_3.rst](runs/release_2_3.rst)); release 2.4's run gave the same sign-off figures ([runs/release_2_4.rst](runs/release_2_4.rst)).
 
 | Figure | Target, 941 / 888 ps | 941 ps grade | 888 ps grade | Report |
 |---|---|---|---|---|
@@ -26,13 +26,14 @@ Release 2.3 is commit 28eb999. It keeps release 2.2's layout and changes only th
 | Spare clusters, cells, reach | 64, 768, 25 um | 64, 768, 21.5 um | 64, 768, 22.1 um | `make lp-checks` |
 | Line latency, tile period | at most 176, 12,900 cycles | 169, 12,612 | 169, 12,612 | `make latency` |
 | SDC views read back in a clean timer at SS, TT and FF (release 2.3) | no error or unmatched object; every endpoint constrained (shift: once the clock gates' test enables are released) | pass | pass | `make sdc-readback` |
+| Warnings in the netlist's synthesis log (release 2.4) | none | none | none | `make synth-warning-check` |
 | Sign-off with `--release` | SIGNOFF PASS | PASS, 29 items | PASS, 29 items | sign-off |
 
 The Vt shares and clock figures are those of the base's spare DEFs of the recording runs, which the release run rebuilt byte for byte. Earlier releases' figures are in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-Both grades of the base are signed off. In the release run of release 2.3 `make signoff` ended with exit 0 after 30 minutes on a clean clone, each grade in SIGNOFF PASS with the release bars and every own check passed, the read-back of both SDC views of each grade at SS, TT and FF among them ([runs/release_2_3.rst](runs/release_2_3.rst)). Releases 1.0 to 1.4 were last signed off by `make signoff-releases` in release 2.1's run; releases 2.2 and 2.3 changed their inputs only as release 2.2's run record lists (their synthesized netlists are byte-identical).
+Both grades of the base are signed off. In the release run of release 2.4 `make signoff` ended with exit 0 after 32 minutes on a clean clone, each grade in SIGNOFF PASS with the release bars and every own check passed, the read-back of both SDC views of each grade at SS, TT and FF and the new `scan_out` and synthesis warning checks among them ([runs/release_2_4.rst](runs/release_2_4.rst)). Releases 1.0 to 1.4 were last signed off by `make signoff-releases` in release 2.1's run; releases 2.2 and 2.3 changed their inputs only as release 2.2's run record lists (their synthesized netlists are byte-identical), and release 2.4 changed only their four-state check, which passed on their RTL; their netlists were not checked with it.
 
 One row is pending in `signoff/pending`, release 1.4's own. In `metal_spare_reach`, release 1.4's metal change leaves the farthest flip-flop 45.2 um (941 ps) and 69.0 um (888 ps) from a complete spare cluster, against 25 um. It does not concern the base.
 
@@ -46,13 +47,14 @@ Every known weakness is listed with its reason in [doc/verification.rst](doc/ver
 - Whether the base's spares keep the 25 um reach after a metal change was not shown.
 - In the 941 ps grade 6 write-data nets of `INT_1`'s SRAMs are driven by hold buffers again (release 2.1: none).
 - The bench does not time which TUSER beat takes a commit against the `ring_clk` edge that raises the request; the interface's rule comes from the RTL and the layout's figures (`make commit-window`).
+- Synthesis ties an undriven port low, so the RTL's line that drives `scan_out` low before the chains are stitched can be missing without any change to a netlist; only the four-state check on the RTL (`make lp-xprop-rtl`) and the check of the synthesis warnings (`make synth-warning-check`) see it.
 - The SDC views' read-back timer, OpenSTA, passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode it leaves 10,716 endpoints behind the gates untimed; they are timed once only the gates' test enables are released. Releases 1.0 to 1.4 keep their joined SDC views.
 
-`.ci/run` took 7 minutes 15 seconds on a clean checkout of 28eb999 with an empty HOME and no other run on the machine, within the aim of 20 minutes; the sources' sign-off of each grade, with its mutants (about 300 s), is the longest step.
+`.ci/run` took 6 minutes 56 seconds on a clean checkout of 4235ab3 with an empty HOME and no other run on the machine, within the aim of 20 minutes; the sources' sign-off of each grade, with its mutants (about 300 s), is the longest step.
 
 ## Building and testing
 
-`make test` is what `.ci/run` calls. It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both grades of the base (`signoff/rubicon_rot_lp.toml` and `signoff/rubicon_rot_lp_fast.toml`), the base's planted bench faults (`make lp-bench-fault`), the SRAM wrapper's unit bench (`make sram-gate`) and the floorplan check's bad-layout test. For each grade it checks that synthesis read the mode's constraint files, and runs the flow through global and detailed placement with scan, the floorplan check, `signoff run --early` on the placed DEF, and the equivalence check of the placed netlist against the RTL. CI time: see the status section.
+`make test` is what `.ci/run` calls. It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both grades of the base (`signoff/rubicon_rot_lp.toml` and `signoff/rubicon_rot_lp_fast.toml`), the base's planted bench faults (`make lp-bench-fault`), the SRAM wrapper's unit bench (`make sram-gate`), the four-state check on the base's RTL, which also requires `scan_out` low before the chains are stitched, with its planted fault (`make lp-xprop-rtl`) and the floorplan check's bad-layout test. For each grade it checks that synthesis read the mode's constraint files and warned of nothing, and runs the flow through global and detailed placement with scan, the floorplan check, `signoff run --early` on the placed DEF, and the equivalence check of the placed netlist against the RTL. CI time: see the status section.
 
 `make test-releases` runs the older releases' checks that `make test` ran before: release 1.0's sources check with coverage and mutants, the sources checks of the ECO and the metal change, the metal bench on the old RTL, release 1.0's and the faster grade's flows through placement with the floorplan check, early sign-off and equivalence, and the latency, four-state and scan shift checks.
 
@@ -60,7 +62,7 @@ Every known weakness is listed with its reason in [doc/verification.rst](doc/ver
 
 `make signoff-releases` runs `make test-releases`, rebuilds and signs off releases 1.0 to 1.4 of both grades, and checks that release 1.0's rebuilt abstract equals the committed one. Its exit status is 2 from release 1.4's listed reach miss alone.
 
-Both can run side by side, as in release 2.0's run from one checkout. In release 2.3's release run `make signoff` took 30 minutes on 15 cores with 47 GB of memory; in release 2.1's, `make signoff-releases` took 4 h 51 min with exit 2.
+Both can run side by side, as in release 2.0's run from one checkout. In release 2.4's release run `make signoff` took 32 minutes on 15 cores with 47 GB of memory; in release 2.1's, `make signoff-releases` took 4 h 51 min with exit 2.
 
 ## Tools
 
