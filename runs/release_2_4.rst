@@ -16,17 +16,16 @@ The line is ``assign scan_out = '0;`` in the base's top level. Synthesis ties a 
 .. code-block:: text
 
    ERROR at 0.941 ns: scan_out is xxxxxxxxxxxxxxxx, not low before the chains are stitched
-   FAIL xprop on the RTL: exit 1, last line:        Time: 37654586  Scope: xprop_tb
+   FAIL xprop on the RTL: exit 1, ...
    make[1]: *** [Makefile:49: lp-xprop-rtl] Error 2
 
-The synthesis warning check was not yet in that commit; run afterwards on the same clone's 941 ps synthesis log, it printed:
+The synthesis warning check was not yet in that commit; run afterwards on the same clone's 941 ps synthesis log, which held one warning, that ``scan_out[15:0]`` of ``rtl_lp/rubicon_rot.sv`` has no driver, it printed that warning and then:
 
 .. code-block:: text
 
-   Warning: [WIR-001] rtl_lp/rubicon_rot.sv:26: scan_out[15:0] is read but has no driver
    FAIL synth-warning-check: 1 warnings in build/lp/logs/synth.log
 
-(the count's wording was changed to ``1 warning lines`` before the release commit).
+(the count's wording was changed to ``1 warning lines`` before the release commit). The tools' own lines of both runs are in ``tools/excerpts/scan_out_fault.txt``.
 
 Release run
 -----------
